@@ -1,0 +1,88 @@
+..
+   ==========================================================================
+   design_review.rst : review findings on the plan and where each is covered
+   ==========================================================================
+
+=========================
+Conilon-DBT design review
+=========================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work by
+reviewers who had no part in it. They worked concrete cases through it
+(area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own
+hazards) and reported only faults that they could show with a failing
+case. A second reading of the plan added three cases (R13 to R15). Each
+finding is listed below with its failing case, its severity, the fix that
+the specification now carries, and the test or run that covers it. Run
+names are the testbench's ``+test=`` names.
+
+2 Findings
+==========
+
+The table gives every finding. Severity is serious where the case loses or
+duplicates data, stalls a release or breaks a sign-off target, and minor
+otherwise.
+
+===== ====================================================== ======== ========================================================== ================================================
+No.   Failing case                                           Severity Fix                                                        Covered by
+===== ====================================================== ======== ========================================================== ================================================
+R1    The kit's SRAM model ORs writes: after reset a         serious  The project's own overwriting model of the macro is used   every run (random SRAM contents at start);
+      clean-line write of byte 0 leaves the other bytes               in every simulation, stated as an assumption about the     ``+test=directed`` clean write then release
+      unknown, and no write can clear a bit                           abstract macro (specification section 1)
+R2    Only positions 0 and 96 dirty. Level one picks group   serious  A clean line joins the release only above the new pick in  ``dbt_pipeline`` Murphi model (three groups);
+      0 and holds group 3 ahead. A notice to position 40              its group or in or beyond the new look group. Clean        ``+test=directed`` lookahead case
+      joins the release, but no step looks at group 1                 positions in skipped groups go to the next epoch. The
+      again, so its bytes are written one release late                scan ends only when both levels find nothing
+R3    Line 7 of bank 2 is issued at edge E. A notice to it   serious  A line is clean for a notice when its next bit is clear    ``+test=directed`` notice at the issue edge;
+      checked before E still reads its current bit as set,            and its current bit is clear or cleared by an issue at     Murphi exact-mask invariant
+      does a read-modify-write of the stale word, and the             this edge (specification 3.3)
+      next release writes bytes 0 to 3 a second time
+R4    Lines 10 and 20 dirty. Line 10 is issued and 20        serious  The race rule is judged against the scan state that the    ``dbt_pipeline`` Murphi model;
+      picked at edge 3. A notice to clean line 15 joins the           edge establishes (new pick, new look group), and a line    ``+test=directed`` front-and-pick case
+      release, but the search already looks past 20                   counts as issued once the scan has passed it
+R5    A bank at peak rate on dirty lines keeps its port      serious  A notice to the waiting pick is its issue (picked-line     ``+test=busy_bank``
+      busy at every edge, so the scan never passes it and             rule). A merge register writes a repeated line without a
+      release-done never comes while the stream lasts                 read. A stream of distinct dirty lines is a stated limit
+R6    Ten writebacks outstanding at a core reset. After it,  serious  The integration notes require the memory side to be       ``+test=resets`` acknowledgments across a core
+      an old acknowledgment arrives, and release-done is              reset with the block. The testbench's memory model drops   reset
+      pulsed while a new writeback is unacknowledged                  its pending acknowledgments on ``rst_n``
+R7    With a reset synchronizer inside, registers leave      serious  Both resets arrive synchronous to their clocks and are     ``+test=resets`` first-cycle accesses
+      reset at the third or fourth edge, so a notice in the           timed as inputs. The first accepting edge is given
+      first cycle may be dropped without trace                        (interface specification section 9)
+R8    A 15 um channel with 2 um halos leaves 11 um rows,     serious  19 um channels, checked by the floorplan script in CI     floorplan check in CI; ``signoff run --early``
+      under the 14 um at which rows get no taps                                                                                   on the placed design
+R9    Resetting every register puts a gate before about      minor    Only control state and valid bits are reset. The size      cell counts at first synthesis and placement
+      5,300 data scan flops, and the size estimate left out           estimate includes port and hold buffers                    (run records)
+      port and hold buffers
+R10   One clock gate for a 577-flop through-bus stage gives  minor    Wide registers are gated in slices of at most 32 flops     port-register skew measurement after the tree
+      about 190 ps from the gate to its leaves, against
+      about 95 ps for a bitmap group
+R11   An outstanding limit of zero would block every issue   minor    Zero means no limit                                        ``+test=ring`` limit zero
+R12   A core reset during a snapshot transfer, or a counter  minor    The snapshot source changes only while the handshake is    ``+test=ring`` counter read across its carry
+      read as two ring words across a refresh, returns a              idle, and every word of one frame is answered from one
+      mix such as 0x0001FFFF                                          snapshot taken at the header
+R13   A notice meets both the merge rule and the picked-     serious  The picked-line rule overrides the merge rule: such a      ``+test=directed`` repeated line at the waiting
+      line rule: N1 writes line X, N2 to X merges without a           notice always reads and never writes, and the race check   pick; ``dbt_pipeline`` Murphi model
+      read, and is also taken as X's issue, so the                    tells the mask bank so (specification 3.3)
+      writeback misses N1's bytes
+R14   After a reset of one domain alone, core and ring hold  serious  The control value is refreshed continuously. After a core  ``+test=ring`` and ``+test=resets`` control value
+      different limits (16 in the register, none in the               reset the core holds every issue until its first copy      after each reset alone
+      core), because only status was refreshed                        has arrived
+R15   A ring reset between a write frame's header and its    serious  A frame is one unbroken run of ``ring_in_valid`` with an   ``+test=ring`` ring reset in mid-frame
+      data makes the node take the data word 0x0000 as a              idle cycle between frames. After a reset the node drops
+      header with hop count zero and lose frame alignment             words until it has seen an idle cycle
+===== ====================================================== ======== ========================================================== ================================================
+
+3 Budgets rechecked without a fault
+===================================
+
+Area (about 48% of 230 by 155 um), pin counts on each edge, routing supply
+at the channel mouths, the through bus over the SRAM row, the SRAM read
+path (about 650 of 1,176 ps), the port paths, static drop and the SLVT share
+closed on recomputation. The race check and find-first cone came to 1,050
+to 1,140 ps at RVT, which closes only narrowly, so the RTL keeps the race
+check on registered state and LVT cells are allowed on that cone.

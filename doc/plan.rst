@@ -1,0 +1,371 @@
+..
+   ==========================================================================
+   plan.rst : specification of conilon_dbt, floorplan and clocking
+   ==========================================================================
+
+=================================
+Conilon-DBT design specification
+=================================
+
+1 Design
+========
+
+Conilon-DBT is the dirty-byte tracker of one L2 slice of a discrete GPU with
+96 slices of 256 KB. It sits beside the slice's eight data banks, records
+which bytes of each of their 2,048 lines have been written, and on a
+system-scope release writes every dirty line back to the memory side as a
+masked partial writeback (bank, line, 128-bit byte mask). Release-done is
+returned once the scan has finished and every writeback is acknowledged.
+
+The block is implemented flat as one level, ``conilon_dbt``, on ASAP7 with
+the metal stack cut to M1 to M7, at 850 MHz. The ports, registers and every
+outcome visible at them are given in the Conilon-DBT interface
+specification, which is the reference for verification. This document gives
+the implementation: pipeline, sizes, floorplan, clocking, power and test.
+
+Two rules carry the design.
+
+* The bitmaps are the record of which lines are dirty. A line's byte mask
+  in its SRAM is valid only while one of its two bitmap bits is set. The
+  SRAMs therefore need no initialization after reset, and a line is cleaned
+  by clearing its bitmap bit alone.
+* The scan is monotone. A line counts as issued once the scan front has
+  passed its position, whether it was dirty or clean then. A notice joins
+  the running release only if its line is ahead of the front.
+
+The stored-mask rule relies on the SRAM overwriting a word on write. The
+abstract macro ``fakeram_256x128`` is assumed to do so. Its kit simulation
+model ORs each write into the old word instead, so every simulation of the
+project uses the project's own model (``model/fakeram_256x128.v``), which
+overwrites and starts with random contents.
+
+2 Clocks, resets and modes
+==========================
+
+The block has two clocks, asynchronous to each other. Every crossing
+between them is a two-flop synchronizer (``dbt_sync``) or data held stable
+while a synchronized request is high.
+
+========== ======== ================== ============= ==================================
+Clock      Port     Functional period  Shift period  Registers
+========== ======== ================== ============= ==================================
+clk        clk      1.176 ns (850 MHz) 10 ns         all but the ring node
+ring_clk   ring_clk 5.0 ns (200 MHz)   10 ns         ring node, ring side of crossings
+========== ======== ================== ============= ==================================
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` the scan enable
+is held at 1 by case analysis and both clocks run at 10 ns. Capture uses the
+functional configuration. Uncertainty is 35 ps for setup and 8 ps for hold
+in both modes.
+
+Both resets arrive synchronous to their own clocks and are timed as inputs
+of them. Each is registered once at the top and distributed to the control
+state and valid bits, which are reset synchronously. Data registers have no
+reset and are qualified by their valid or bitmap bits. The first accepting
+edges, the minimum lengths and what each reset alone does are given in the
+interface specification, section 9. The minimum lengths follow from the
+logic they must clear:
+
+* The registered reset takes one edge to assert inside, and one more edge
+  clears every reset register, so two ``clk`` edges clear the core. The
+  specified four add margin for the registered reset's buffer tree.
+* The two four-phase handshakes return to idle from either side's reset.
+  The far side must see the request or acknowledgment fall through a
+  two-flop synchronizer and answer, which takes three edges of its clock.
+  Each reset is therefore also held for three edges of the other clock
+  (``rst_n``) or four (``ring_rst_n``, whose far side is the faster core).
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are
+behind wrappers. The units are listed in the table below.
+
+===================== ===== ============================================================ ===================
+Unit                  Count Function                                                     Main storage
+===================== ===== ============================================================ ===================
+dbt_notice_stage      8     input registers of one bank's notice, overrun check          137 flops
+dbt_bitmap            1     both epoch bitmaps, group summary, race check, set and clear 4,224 flops
+dbt_scanner           1     release control, two-level find-first, scan front, issue    about 120 flops
+dbt_mask_bank         8     SRAM port schedule, read-modify-write, merge register        1 SRAM, 280 flops
+dbt_mask_select       1     eight-way select of the read mask and its register           140 flops
+dbt_wb_queue          1     writeback queue and output register                          139 flops an entry
+dbt_ack_counter       1     outstanding count, limit check                               about 30 flops
+dbt_core_regs         1     sticky flags and counters, status snapshot source           about 75 flops
+dbt_xbar_stage        2     one through-bus register stage                               577 flops
+dbt_ring_node         1     ring framing, hop-count addressing, registers                ring domain
+dbt_cdc_handshake     2     four-phase transfer of a register between the clocks         both domains
+dbt_sram_256x128      8     wrapper of fakeram_256x128
+dbt_clock_gate        many  wrapper of ICGx1 with the scan enable on its test enable
+dbt_sync              4     two-flop synchronizer
+===================== ===== ============================================================ ===================
+
+3.2 Positions and bitmaps
+-------------------------
+
+A line's position is bank x 256 + index (11 bits), so the scan order is
+bank-major. A group is 32 consecutive positions, and each bank holds eight
+groups. The two bitmaps are ``cur``, which holds the lines of the release
+that runs or comes next, and ``nxt``, which holds lines written during a
+release behind the scan front. A registered 64-bit summary marks the groups
+of ``cur`` that hold a set bit. It is computed from the next value of
+``cur``, so it never lags the bitmap.
+
+When a release's scan finishes, ``cur`` is all zero, and the bitmaps swap
+by loading ``cur`` from ``nxt`` (with that cycle's settings into ``nxt``)
+and clearing ``nxt``. No read path selects between the bitmaps by epoch.
+The status register's epoch bit toggles at each swap.
+
+3.3 Notice pipeline
+-------------------
+
+A notice sampled at edge N is held in its bank's notice stage during the
+cycle after N, the check cycle. In that cycle the race check reads the
+line's two bitmap bits, decides the notice's epoch and whether the line's
+stored mask must be kept, and sets the bit at edge N + 1. At N + 1 the
+notice is registered again at its bank's SRAM (the stage register). The
+port edge at N + 2 then serves it as follows.
+
+============================================== ============================================================
+Line state for the notice                      Port use
+============================================== ============================================================
+clean                                          write the byte enable at N + 2
+dirty, same line as the bank's merge register  write merge mask OR byte enable at N + 2, no read
+dirty, otherwise                               read at N + 2, write read mask OR byte enable at N + 3
+the line at which the scan waits (issue)       read at N + 2, no write, read mask OR byte enable to the queue
+============================================== ============================================================
+
+The merge register of each bank holds the line and mask of its last write.
+It is invalidated when that line is issued, by the scanner or by a notice
+(last row above). The last row's rule, the picked-line rule, overrides the
+merge rule: such a notice always reads. Because a bank sends at most one
+notice every second cycle, each bank's read-modify-write finishes before
+the bank's next notice uses the port, and two port uses never meet at one
+edge.
+
+For a notice, a line is clean when its ``nxt`` bit is clear and its ``cur``
+bit is clear or is cleared by an issue at this edge, since an issued line's
+stored mask is stale.
+
+3.4 Release pipeline
+--------------------
+
+Edges are counted from the edge that first samples ``release_req``
+(edge 1). While no scan runs, level one of the find-first searches the
+summary every cycle for the first dirty group and fetches its 32 bits (the
+pre-search). At edge 1 the release starts with that group as the group
+found ahead (the look group). Level two picks the first line of the look
+group at edge 2. The pick is issued at edge 3: its ``cur`` bit is cleared
+and its read address is presented to the SRAM. The read mask is selected
+and registered at edge 4, enters the queue at edge 5 and is in the output
+register at edge 6, and the memory side samples ``wb_valid`` at edge 7,
+six cycles after the request, within the limit of eight.
+
+In steady state, level two picks the next set bit above the pick in the
+pick's group every cycle, from a registered copy of the group's bits. When
+the group is used up it takes the look group's first bit in the same cycle,
+and level one finds the next look group from the summary at once, so groups
+follow without a bubble. A fully dirty slice issues 2,048 lines on
+consecutive edges 3 to 2,050, and the last is accepted at edge 2,054,
+2,053 cycles after the request (limit 2,060).
+
+The scanner issues the pick at an edge only when its bank's port is free at
+that edge (neither a staged notice nor a pending write), a queue entry can
+be reserved, and the outstanding limit allows it. The queue reserves an
+entry at issue and frees it when the writeback is accepted.
+
+3.5 Race rule
+-------------
+
+The race check decides each notice's epoch in its check cycle from
+registered state and from the scan state that the edge at the end of the
+cycle establishes: the new pick, the new look group and the group from
+which level one searches next. While no scan runs (idle, after the scan has
+finished, or in the cycle of edge 1), every notice goes to ``cur``. While a
+scan runs, for a notice at position p:
+
+1. If p's ``cur`` bit is set and p is not issued at this edge, the notice
+   joins the current release. If p is the pick whose issue waits for the
+   port and a queue entry and the limit allow it, the notice's read is the
+   line's issue (the picked-line rule): the writeback mask is the read
+   mask ORed with the byte enable, the ``cur`` bit is cleared, and nothing
+   is written. Without an entry the notice is an ordinary dirty-line
+   notice and the pick keeps waiting.
+2. Otherwise the line is clean for this release. The notice joins the
+   current release if p is above the new pick inside the new pick's group,
+   or lies in or beyond the new look group. Its ``cur`` bit is set.
+3. Every other notice goes to ``nxt``: the line issued at this edge, clean
+   positions at or below the new pick, and clean positions in groups that
+   level one has passed over.
+
+Every ``cur`` bit set in a cycle is folded into the registered group bits
+of the pick and look groups in the same cycle, and into the idle
+pre-search, so the front never passes a bit that is being set. The scan
+finishes when level two finds no pick and level one finds no group, and
+the bitmaps then swap.
+
+A notice issue and a scanner issue one edge apart would load the mask
+select register at the same edge, because a notice reads one edge after
+its check. The scanner therefore issues nothing at the edge after a notice
+issue.
+
+3.6 Port priority and the stated limit
+--------------------------------------
+
+Each bank's single SRAM port is given to notices first, because notices
+cannot be stalled. A bank that sends notices to distinct dirty lines at its
+peak rate leaves no free port edge, and the scan waits at that bank until
+the stream stops. No design with one single-port macro per bank avoids
+this. The merge register makes a line written sector by sector cost one
+port edge a notice, and the picked-line rule lets a stream to the waiting
+line issue it. The testbench measures the release's completion after such
+a stream ends.
+
+3.7 Release control and acknowledgments
+---------------------------------------
+
+A request sampled while a release runs sets a one-deep pending flag, and
+further requests merge into it. Release-done is a registered one-cycle
+pulse, raised once the scan has finished, no queue entry is reserved and
+the outstanding count is zero. At the same edge the release ends, and a
+pending request starts the next release at the following edge.
+
+The acknowledgment input is registered at the port before it is counted.
+The outstanding count rises on each accepted writeback and falls on each
+acknowledgment. A second count, of reserved entries plus outstanding
+writebacks, is held to the control register's limit (zero means none).
+After a core reset, issue waits until the first control value has arrived
+from the ring domain.
+
+3.8 Register ring
+-----------------
+
+The ring node passes each word through one ``ring_clk`` register and
+answers frames addressed to it by hop count, as the interface specification
+states. The control register lives in the ring domain and is carried to the
+core by a continuously refreshed four-phase handshake, so after a reset of
+either domain the two copies agree again within one transfer. Status and
+the two 32-bit counters travel the other way as one 96-bit snapshot, also
+refreshed continuously. The node copies the snapshot into its answer
+register only at a frame's header, so no read tears.
+
+4 Size
+======
+
+The unit sizes above give about 10,900 flops: 4,224 in the bitmaps and
+summary, 1,096 in the notice stages, 2,240 in the mask banks, 1,154 in the
+through bus, 140 in the mask select, 139 for each queue entry plus the
+output register, and about 400 in control, counters and the ring. The
+planned size of 48,000 placed instances adds about 23,000 combinational
+cells, 2,470 port buffers, hold buffers at the SRAM inputs and on the scan
+flops, the clock tree and repair. The queue depth is the sizing parameter:
+one entry is about 300 instances. Its value and the measured counts are
+recorded in the run records.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wide east-west, sized so that cells and
+macros fill 48% of the core at the start of placement. The eight SRAMs
+(16.72 by 84 um each) take 11,236 um2. The core's width is the larger of
+the utilization's width and the SRAM row (section 5.2) plus a 20 um west
+column for the notice stages.
+
+5.2 SRAM row
+------------
+
+The eight SRAMs stand in one east-west row against the north edge of the
+core, bank 0 at the west. Every signal pin of the macro is on its west
+edge, on M4, so the banks are placed in mirrored pairs whose pins face a
+shared channel: bank 0 mirrored, a channel, bank 1, then bank 2 mirrored
+abutting bank 1 on their pinless sides, and so on. The four channels hold
+the mask-bank datapaths and the hold buffers at the SRAM pins.
+
+A channel's rows must be at least 14 um wide after the macro halos, or they
+get no tap cell. With a 2 um halo on each side the channel is 19 um, which
+leaves 15 um of rows. The row is then 8 x 16.72 + 4 x 19 = 209.8 um wide.
+The floorplan script checks the row width and the taps.
+
+5.3 Logic below the row
+-----------------------
+
+Below the row the logic follows the data from west to east. The notice
+stages form a column along the west edge in bank order, bank 0 at the
+north. The bitmaps and scanner sit west of center, the mask select and
+queue toward the east, and the writeback, release and ring logic along the
+east edge. Through-bus stage 1 is a strip along the south edge and stage 2
+a strip along the south side of the SRAM row, so the bus crosses the row
+between stage 2 and the north pins. Each bit keeps the same x on both
+edges.
+
+5.4 Pins
+--------
+
+Pins on the west and east edges are on M4 and M6, alternating, and pins on
+the south and north edges are on M5. No shape or via is above M7.
+
+====== ============================================= ====== ========
+Edge   Ports                                         Pins   Layers
+====== ============================================= ====== ========
+west   notice0 to notice7, bank 0 at the north       1,096  M4, M6
+east   wb, ack, release, ring, clocks, resets, scan  215    M4, M6
+south  xbar_in                                       577    M5
+north  xbar_out, same x as xbar_in                   577    M5
+====== ============================================= ====== ========
+
+The west edge has 548 pins on each of its two layers over about 155 um, a
+pitch of about 0.28 um, against track pitches of 0.048 um (M4) and
+0.064 um (M6). The south and north edges have 577 pins over about 230 um,
+a pitch of about 0.4 um on M5 (track pitch 0.048 um).
+
+6 Clock tree, scan and power grid
+=================================
+
+6.1 Clock tree
+--------------
+
+The ``clk`` tree is balanced across the whole die, because port registers
+lie on all four edges and their budgets count from the mean clock arrival.
+The SRAM clock pins are taken off the macro tree and put on the register
+tree. The sign-off bar for port registers on ASAP7 is 30 ps from the mean
+arrival (the smaller of 5% of the period and 30 ps), so the tree is built
+with a skew bound below that. Clock gates (``ICGx*`` behind
+``dbt_clock_gate``, scan enable on the test enable) each drive a slice of
+at most 32 flops placed together: the bitmap groups, and slices of the wide
+registers (notice stages, mask banks, queue entries, through-bus stages).
+
+6.2 Scan
+--------
+
+Every flop is a scan flop (``SDFHx*``, which has only an inverted output,
+so chains invert), swapped in after the floorplan and stitched by location
+after the first global placement. There are 16 chains: chains 0 to 14 hold
+the ``clk`` flops and chain 15 the ``ring_clk`` flops, so no chain crosses a
+clock. No chain ends on a synchronizer's first stage.
+
+6.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 straps that also reach the SRAMs' M4
+supply stripes, M6 straps, and M7 stripes that are the block's supply pins,
+on which the chip grid lands. It may take at most 30% of the M6 and M7
+tracks, and must keep the static drop within 3% on each rail with each SRAM
+at 3 mW (an estimate, since the SRAMs are abstract). The through bus
+crosses the SRAM row on M5 and M7 between the grid's stripes.
+
+7 Verification and sign-off
+===========================
+
+The interface specification and a reference model (``model/dbt_ref.sv``)
+come before the RTL. The self-checking testbench is written from the
+interface specification. Two Murphi models (``make model``) check the
+message ordering and the notice and scan pipelines at the smallest size at
+which requests collide. Sign-off is the installed ``signoff`` command with
+``signoff/conilon_dbt.toml``, which includes the specification's locked
+limits.
