@@ -1,0 +1,15 @@
+# ============================================================================
+# tools.mk : synthesis and layout tool commands
+# ============================================================================
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+
+# Versions go into every stage's input hash
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) --version 2>/dev/null)
+
+# Synthesis: tools/synth.tcl reads the RTL files given after it
+SYNTH_RUN = OUT=$(OUT) THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: one session per stage, $(1) is the stage script
+LAYOUT_RUN = OUT=$(OUT) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
