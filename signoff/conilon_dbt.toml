@@ -1,0 +1,83 @@
+# ============================================================================
+# conilon_dbt.toml : sign-off configuration of the conilon_dbt block
+# ============================================================================
+
+include  = "signoff/conilon_dbt.limits.toml"
+name     = "conilon_dbt"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/conilon_dbt/1_synth.v"
+def   = "build/conilon_dbt/10_final.def"
+gds   = "build/conilon_dbt/10_final.gds"
+
+# Derived M1-M7 technology set-up
+[platform]
+lef = ["build/conilon_dbt/tech/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------------
+
+# The kit's model ORs writes into the old word; the abstract macro is
+# assumed to overwrite, as the project's model does.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Ports the specification's budgets leave out
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name     = "ring_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
