@@ -267,7 +267,7 @@ Registers are 32 bits wide. The register map is given below.
 ======= ============ ====== =========== =============================================
 Address Name         Access Reset       Contents
 ======= ============ ====== =========== =============================================
-0       control      RW     0           [11:0] limit, [15] clear errors, others 0
+0       control      RW     0           [11:0] limit, [14:12] spare, [15] clear errors
 1       status       RO     0           see below
 2       releases     RO     0           releases completed, wraps
 3       writebacks   RO     0           writebacks accepted, wraps
@@ -275,7 +275,8 @@ Address Name         Access Reset       Contents
 ======= ============ ====== =========== =============================================
 
 A write to a read-only address is answered and changes nothing. Bits 31:16
-of control read 0 and ignore writes.
+of control read 0 and ignore writes. The spare bits 14:12 read back as
+written and have no effect.
 
 ====== =================== ===========================================================
 Bits   Field               Meaning
@@ -336,7 +337,7 @@ The memory side must be reset together with the block, because
 acknowledgments carry no tag. An acknowledgment from before the reset must
 not arrive after it.
 
-Minimum length: ``rst_n`` low for at least 4 ``clk`` edges and 3
+Minimum length: ``rst_n`` low for at least 4 ``clk`` edges and 4
 ``ring_clk`` edges.
 
 9.2 Ring reset

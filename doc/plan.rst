@@ -72,8 +72,9 @@ logic they must clear:
 * The two four-phase handshakes return to idle from either side's reset.
   The far side must see the request or acknowledgment fall through a
   two-flop synchronizer and answer, which takes three edges of its clock.
-  Each reset is therefore also held for three edges of the other clock
-  (``rst_n``) or four (``ring_rst_n``, whose far side is the faster core).
+  A core reset must also outlast two ring periods, or a status request cut
+  short by the reset can be captured while the core reloads the hold
+  register. Each reset is therefore held for four edges of the other clock.
 
 3 Units and pipeline
 ====================
