@@ -50,6 +50,16 @@ module dbt_core_regs (
 
   logic [31:0] release_count;
   logic [31:0] writeback_count;
+  logic        accept_last;
+
+  // The port handshake arrives late in the cycle, so the writeback count
+  // takes it one cycle later.
+  always_ff @(posedge clk) begin
+    if (reset)
+      accept_last <= 1'b0;
+    else
+      accept_last <= accept;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -61,7 +71,7 @@ module dbt_core_regs (
   always_ff @(posedge clk) begin
     if (reset)
       writeback_count <= '0;
-    else if (accept)
+    else if (accept_last)
       writeback_count <= writeback_count + 32'd1;
   end
 
