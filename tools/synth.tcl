@@ -58,7 +58,8 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages [file join $build_dir 1_synth_stages]
 
 report_results                 > [file join $report_dir 1_synth_results.rpt]
 report_cell_usage              > [file join $report_dir 1_synth_cells.rpt]

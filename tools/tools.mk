@@ -13,3 +13,6 @@ SYNTH_RUN = OUT=$(OUT) THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
 # Layout: one session per stage, $(1) is the stage script
 LAYOUT_RUN = OUT=$(OUT) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
+
+# Equivalence: tools/equiv.tcl writes the reference and job, then runs eqcheck
+EQUIV_RUN = OUT=$(OUT) THREADS=$(THREADS) tclsh tools/equiv.tcl
