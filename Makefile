@@ -12,6 +12,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # ----------------------------------------------------------------------------
 # Stage interface
@@ -35,7 +36,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts route final views clean
+        cts route final views check_layout equiv ci clean
 
 all: place
 
@@ -120,6 +121,81 @@ $(OUT)/stamps/view_%.sha256: $(OUT)/10_final.odb flow/final.tcl $(LAYOUT_INPUTS)
 $(OUT)/10_final_%.lib: $(OUT)/stamps/view_%.sha256
 	VIEW_CORNER=$* IN_DB=$(OUT)/10_final.odb \
 	  $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/10_final_$*.log
+
+# ----------------------------------------------------------------------------
+# Checks of the placed design
+# ----------------------------------------------------------------------------
+
+# Constraints in both modes, macro placement and supply connections
+CHECK_DB ?= $(OUT)/7_place.odb
+
+check_layout: $(CHECK_DB)
+	@mkdir -p $(OUT)/logs
+	@status=0; for mode in func shift; do \
+	  IN_DB=$(CHECK_DB) CHECK_MODE=$$mode $(call LAYOUT_RUN,scripts/check_layout.tcl) 2>&1 \
+	    | tee $(OUT)/logs/check_layout_$$mode.log || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+# The scan outputs carry the chains, which the RTL ties low, so they are left
+# out of the reference and of a copy of the netlist. The scan enable is held
+# low and the scan inputs stay free.
+EQUIV_DB     ?= $(OUT)/7_place.odb
+EQUIV_DIR    ?= $(OUT)/equiv
+EQUIV_BUDGET ?= 600
+SCAN_HOLD    := scan_en=0
+SCAN_OUTPUTS := scan_out
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/in/netlist.v: $(EQUIV_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(OUT)/logs
+	IN_DB=$< OUT_NETLIST=$(<:.odb=.v) CHECK_NETLIST=$@ REMOVED_PORTS="$(SCAN_OUTPUTS)" \
+	  $(call LAYOUT_RUN,scripts/write_netlist.tcl) 2>&1 | tee $(OUT)/logs/$(notdir $(<:.odb=))_netlist.log
+
+# The check refuses paths through a symbolic link, and build/ is one
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/in/netlist.v $(OUT)/1_synth.v design.json $(RTL_FILES) \
+                     tools/equiv.tcl tools/equiv.yaml
+	@rm -f $@
+	EQUIV_DIR=$$(readlink -f $(EQUIV_DIR)) EQUIV_STAGES=$$(readlink -f $(OUT)/1_synth_stages) \
+	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_CONSTANTS="$(SCAN_HOLD)" REMOVED_PORTS="$(SCAN_OUTPUTS)" \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_RUN) $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs and writes its log to CI_DIR. A step whose input an earlier
+# step failed to make fails too, and is not rebuilt.
+CI_DIR     = $(OUT)/ci
+PLACED_DEF = $(OUT)/7_place.def
+SIGNOFF    = signoff run signoff/conilon_dbt.toml -j $(THREADS)
+comma     := ,
+
+# $(call ci_step,NAME,COMMAND)
+define ci_step
+start=$$(date +%s); \
+if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then result=pass; passed=$$((passed + 1)); \
+else result=FAIL; failed=$$((failed + 1)); fi; \
+printf '%-18s %-4s %5d s\n' $(1) $$result $$(($$(date +%s) - start));
+endef
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	$(call ci_step,1_rtl_signoff,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)mutants \
+	  --out $(CI_DIR)/rtl_signoff) \
+	$(call ci_step,2_layout,$(MAKE) place check_layout OUT=$(OUT) THREADS=$(THREADS)) \
+	$(call ci_step,3_equiv,$(MAKE) equiv OUT=$(OUT) THREADS=$(THREADS) -o $(EQUIV_DB)) \
+	$(call ci_step,4_early_signoff,$(SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/early_signoff) \
+	$(call ci_step,5_floorplan,START_DEF=$(OUT)/4_scan_swap.def PLACED_DEF=$(PLACED_DEF) OUT=$(OUT) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Housekeeping
