@@ -145,6 +145,70 @@ module conilon_dbt #(
   logic                   epoch;
 
   // BEGIN bitmap and scanner
+  logic                   scan_active;
+  logic                   pick_valid;
+  logic [10:0]            pick_pos;
+  logic                   issue_fire;
+  logic [7:0]             notice_ahead;
+  logic                   scan_finish;
+  logic                   finish_window;
+  logic [63:0]            fetch_select;
+  logic [63:0]            cur_summary;
+  logic [31:0]            fetch_bits;
+
+  dbt_scanner u_scanner (
+    .clk              (clk),
+    .reset            (core_reset),
+    .scan_en          (scan_en),
+    .release_req      (release_req),
+    .notice_valid     (notice_valid),
+    .notice_line      (notice_line),
+    .port_busy        (port_busy),
+    .queue_space      (queue_space),
+    .queue_empty      (queue_empty),
+    .issue_ok         (issue_ok),
+    .outstanding_zero (outstanding_zero),
+    .summary          (cur_summary),
+    .fetch_bits       (fetch_bits),
+    .active           (scan_active),
+    .pick_valid       (pick_valid),
+    .pick_pos         (pick_pos),
+    .issue_fire       (issue_fire),
+    .reserve          (reserve),
+    .notice_take      (check_issue),
+    .ahead            (notice_ahead),
+    .finish           (scan_finish),
+    .finish_window    (finish_window),
+    .fetch_select     (fetch_select),
+    .busy             (release_busy),
+    .pending          (release_pending),
+    .done             (release_done),
+    .epoch            (epoch)
+  );
+
+  dbt_bitmap u_bitmap (
+    .clk           (clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .notice_valid  (notice_valid),
+    .notice_line   (notice_line),
+    .active        (scan_active),
+    .pick_valid    (pick_valid),
+    .pick_pos      (pick_pos),
+    .issue_fire    (issue_fire),
+    .clear         (reserve),
+    .ahead         (notice_ahead),
+    .finish        (scan_finish),
+    .finish_window (finish_window),
+    .fetch_select  (fetch_select),
+    .check_dirty   (check_dirty),
+    .summary       (cur_summary),
+    .fetch_bits    (fetch_bits)
+  );
+
+  assign issue_valid = issue_fire;
+  assign issue_bank = pick_pos[10:8];
+  assign issue_line = pick_pos[7:0];
   // END bitmap and scanner
 
   // ---------------------------------------------------------------------------
