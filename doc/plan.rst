@@ -256,15 +256,24 @@ register only at a frame's header, so no read tears.
 4 Size
 ======
 
-The unit sizes above give about 10,900 flops: 4,224 in the bitmaps and
-summary, 1,096 in the notice stages, 2,240 in the mask banks, 1,154 in the
+The unit sizes above give about 10,700 flops: 4,160 in the bitmaps and
+summary, 1,104 in the notice stages, 2,296 in the mask banks, 1,154 in the
 through bus, 140 in the mask select, 139 for each queue entry plus the
-output register, and about 400 in control, counters and the ring. The
-planned size of 48,000 placed instances adds about 23,000 combinational
-cells, 2,470 port buffers, hold buffers at the SRAM inputs and on the scan
-flops, the clock tree and repair. The queue depth is the sizing parameter:
-one entry is about 300 instances. Its value and the measured counts are
-recorded in the run records.
+output register, and about 550 in the scanner, control, counters and the
+ring. The queue depth is the sizing parameter, and one entry costs about
+300 placed instances.
+
+The plan asked for about 48,000 placed instances and a depth of 12. The
+first synthesis at depth 12 gave 43,084 cells, and its placement 56,000
+instances, so the depth is set to 8, the low end of its range, which still
+covers the issue-to-acceptance credit loop of at most five entries. At
+depth 8, synthesis gives 41,562 cells (10,712 flops) and placement 53,614
+instances, of which 4,921 are tap cells and 12,801 inverters. The count is
+above the plan for two reasons that no depth changes: the scan flop
+(``SDFHx*``) has only an inverted output, which costs about one inverter a
+flop, and the 14 um tap rule beside the SRAM row puts a tap in every row
+of each channel. The planned size is therefore corrected to about 60,000
+placed instances, counting the clock tree and hold buffers still to come.
 
 5 Floorplan
 ===========

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module conilon_dbt #(
-  parameter int WB_QUEUE_DEPTH = 12
+  parameter int WB_QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
