@@ -99,7 +99,7 @@ notices are accepted and the second is dropped.
 ``wb_valid`` stays high with stable ``wb_bank``, ``wb_line`` and
 ``wb_mask`` until the writeback is accepted by ``wb_ready``. ``wb_ready``
 may be high or low in any cycle, and while it is low the block continues to
-take notices. The writeback queue holds ``WB_QUEUE_DEPTH`` entries (12) in
+take notices. The writeback queue holds ``WB_QUEUE_DEPTH`` entries (8) in
 addition to the output register. With ``wb_ready`` high the block accepts
 one writeback every cycle.
 
