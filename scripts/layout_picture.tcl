@@ -28,5 +28,5 @@ gui::show {
     gui::set_display_controls "Layers/$layer" visible false
   }
   gui::fit
-  save_image -width 900 $::picture
+  save_image -width 600 $::picture
 } false

@@ -1,0 +1,28 @@
+..
+   ==========================================================================
+   README.rst : table of layout and sign-off runs
+   ==========================================================================
+
+================
+Conilon-DBT runs
+================
+
+1 Table
+=======
+
+Each run that decided something is listed below with the stage it reached.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in ``func`` with 5% OCV
+and 35 ps setup uncertainty. Before the clock tree the clocks are ideal.
+Area is standard-cell area plus the SRAMs. A dash means the stage did not
+produce the figure. Each run has a record in this folder.
+
+===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
+Run   Stage reached    Commit      WNS (ps) TNS     Hold  Overflow DRC   Area um2  Record
+===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
+R01   synthesis        ee199a1+    -214.7   -34,837 --    --       --    17,414    ``r01_first_synthesis.rst``
+R02   placement        ee199a1+    +59.6    0       --    0.098    --    19,244    ``r02_first_placement.rst``
+R03   placement        a5aa765     +84.3    0       --    0.099    --    18,883    ``r03_queue_depth.rst``
+===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
+
+A commit marked ``+`` is that commit with the then-uncommitted bitmap and
+scanner RTL of commit 3c9480c, which was written alongside.
