@@ -45,14 +45,28 @@
   "bench": {
     "top": "conilon_dbt_tb",
     "files": [
+      "model/dbt_ref.sv",
       "tb/conilon_dbt_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=drain +seed=4",
+      "+test=errors +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_sweep +seed=7",
+      "+test=ring +seed=8",
+      "+test=directed +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/dbt_ref.sv",
   "macros": [
     "fakeram_256x128"
   ],
