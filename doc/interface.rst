@@ -74,7 +74,9 @@ A notice reports that the bytes set in ``notice<b>_byte_enable`` of line
 ``notice<b>_line`` of bank b have been written. A bank sends at most one
 notice every second cycle, and all eight banks may send in the same cycle,
 so the block takes up to four line writes a cycle on average. The byte
-enable may be any value, zero included. Notices are never stalled.
+enable may be any value. A notice with an empty byte enable still marks its
+line dirty, so the line is written back, with an empty mask if no other
+byte was reported. Notices are never stalled.
 
 Every byte reported by an accepted notice is written back exactly once, by
 one of the releases that follow the notice (section 5.3 says which). A
@@ -330,8 +332,8 @@ or at R is ignored. From the second edge that samples ``rst_n`` low until
 the reset ends, ``wb_valid``, ``release_done`` and ``xbar_out_valid`` are
 low. A core reset clears the bitmaps (every line becomes clean, and its
 bytes are never written back), the queue, the outstanding count, the
-pending request, the sticky flags and both counters. The ring and its
-control register keep running.
+pending request, the sticky flags, both counters and the epoch bit. The
+ring and its control register keep running.
 
 The memory side must be reset together with the block, because
 acknowledgments carry no tag. An acknowledgment from before the reset must
