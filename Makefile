@@ -36,7 +36,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts route final views check_layout equiv ci clean
+        cts route eco final views layout_checks check_cases check_layout equiv signoff ci clean
 
 all: place
 
@@ -103,24 +103,33 @@ $(OUT)/7_place.odb: $(OUT)/stamps/place.sha256
 	IN_DB=$(OUT)/6_scan_stitch.odb OUT_DB=$@ OUT_DEF=$(OUT)/7_place.def \
 	  $(call LAYOUT_RUN,flow/detail_place.tcl) 2>&1 | tee $(OUT)/logs/7_place.log
 
-# Clock tree, routing and hand-off views
+# Clock tree, routing and the ECO stage
 $(eval $(call layout_stage,cts,8,IN_DB,$(OUT)/7_place.odb))
 $(eval $(call layout_stage,route,9,IN_DB,$(OUT)/8_cts.odb))
-$(eval $(call layout_stage,final,10,IN_DB,$(OUT)/9_route.odb))
+$(eval $(call layout_stage,eco,10,IN_DB,$(OUT)/9_route.odb))
 
-# Timing views, one session a corner
-VIEW_CORNERS := slow typ fast
+# Final layout and hand-off views: the main session writes the database,
+# DEF, netlists, LEF, GDS and SPEF, and one session a corner writes Liberty
+FINAL       := $(OUT)/11_final
+FINAL_SPEF  := $(addprefix $(FINAL)_,slow.spef fast.spef typ.spef)
+FINAL_VIEWS := $(FINAL).def $(FINAL).v $(FINAL).pg.v $(FINAL).lef $(FINAL).gds $(FINAL_SPEF)
+FINAL_LIBS  := $(addprefix $(FINAL)_,slow.lib fast.lib typ.lib)
 
-views: $(VIEW_CORNERS:%=$(OUT)/10_final_%.lib)
+final: $(FINAL).odb
+views: $(FINAL).odb $(FINAL_LIBS)
 
-.PRECIOUS: $(OUT)/stamps/view_%.sha256
-
-$(OUT)/stamps/view_%.sha256: $(OUT)/10_final.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+$(OUT)/stamps/final.sha256: $(OUT)/10_eco.odb flow/final.tcl scripts/merge_gds.py $(LAYOUT_INPUTS) FORCE
 	$(hash_inputs)
 
-$(OUT)/10_final_%.lib: $(OUT)/stamps/view_%.sha256
-	VIEW_CORNER=$* IN_DB=$(OUT)/10_final.odb \
-	  $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/10_final_$*.log
+$(FINAL).odb: $(OUT)/stamps/final.sha256
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	IN_DB=$(OUT)/10_eco.odb OUT_DB=$@ OUT_DEF=$(FINAL).def \
+	  $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/11_final.log
+
+$(FINAL_VIEWS): $(FINAL).odb ;
+
+$(FINAL)_%.lib: $(FINAL).odb $(FINAL)_%.spef
+	VIEW_CORNER=$* IN_DB=$(FINAL).odb $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/11_final_$*.log
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
@@ -195,6 +204,63 @@ ci:
 	$(call ci_step,5_floorplan,START_DEF=$(OUT)/4_scan_swap.def PLACED_DEF=$(PLACED_DEF) OUT=$(OUT) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl) \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Project checks of the final layout
+# ----------------------------------------------------------------------------
+
+KIT_GDS := $(addprefix $(KIT)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+LAYOUT_CHECKS := $(addprefix $(OUT)/reports/,check_layers.txt check_vt_share.txt check_grid_share.txt check_clock.txt)
+
+layout_checks: $(LAYOUT_CHECKS)
+
+$(OUT)/reports/check_layers.txt: scripts/check_layers.py $(FINAL).def $(FINAL).gds $(OUT)/tech/asap7_tech_m7.lef
+	@mkdir -p $(@D)
+	python3 scripts/check_layers.py --lef $(OUT)/tech/asap7_tech_m7.lef --top-layer M7 \
+	  --def $(FINAL).def --gds $(FINAL).gds --gds-top conilon_dbt \
+	  --layer-map $(KIT)/KLayout/asap7.lyt --cell-gds $(KIT_GDS) | tee $@.tmp
+	mv $@.tmp $@
+
+$(OUT)/reports/check_vt_share.txt: scripts/check_vt_share.py $(FINAL).def
+	@mkdir -p $(@D)
+	python3 scripts/check_vt_share.py --def $(FINAL).def | tee $@.tmp
+	mv $@.tmp $@
+
+$(OUT)/reports/check_grid_share.txt: scripts/check_grid_share.py $(FINAL).def $(OUT)/tech/asap7_tech_m7.lef
+	@mkdir -p $(@D)
+	python3 scripts/check_grid_share.py --def $(FINAL).def --lef $(OUT)/tech/asap7_tech_m7.lef | tee $@.tmp
+	mv $@.tmp $@
+
+$(OUT)/reports/check_clock.txt: scripts/check_clock.tcl $(FINAL).odb $(FINAL_SPEF) $(LAYOUT_INPUTS)
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL).odb SPEF_PREFIX=$(FINAL) $(call LAYOUT_RUN,scripts/check_clock.tcl) | tee $@.tmp
+	mv $@.tmp $@
+
+# Each check must fail (status 1) on its bad input
+expect_fail = status=0; $(1) || status=$$?; test $$status -eq 1
+
+check_cases: $(OUT)/tech/asap7_tech_m7.lef
+	$(call expect_fail,python3 scripts/check_layers.py --lef $(OUT)/tech/asap7_tech_m7.lef --def tests/cases/layers_above_m7.def)
+	$(call expect_fail,python3 scripts/check_layers.py --lef $(OUT)/tech/asap7_tech_m7.lef --gds tests/cases/layers_above_m7.gds --gds-top layers_above_m7 --layer-map $(KIT)/KLayout/asap7.lyt)
+	$(call expect_fail,python3 scripts/check_vt_share.py --def tests/cases/vt_share_over.def)
+	$(call expect_fail,python3 scripts/check_grid_share.py --def tests/cases/grid_share_over.def --lef $(OUT)/tech/asap7_tech_m7.lef)
+	$(call expect_fail,cd tests/cases/clock_skew && IN_DB=design.def $(call LAYOUT_RUN,../../../scripts/check_clock.tcl) > /dev/null)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the level to GDS and views, then runs the sign-off command and the
+# project's own checks. Every step runs; the target fails if any failed.
+SIGNOFF_DIR = $(OUT)/signoff_run
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=0; \
+	$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/build.log || failed=1; \
+	$(MAKE) -k layout_checks check_cases OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/checks.log || failed=1; \
+	signoff run signoff/conilon_dbt.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/conilon_dbt/1_synth.v"
-def   = "build/conilon_dbt/10_final.def"
-gds   = "build/conilon_dbt/10_final.gds"
+def   = "build/conilon_dbt/11_final.def"
+gds   = "build/conilon_dbt/11_final.gds"
 
 # Derived M1-M7 technology set-up
 [platform]

@@ -1,0 +1,115 @@
+# ==============================================================================
+# final.tcl : hand-off views of the routed block
+# ==============================================================================
+
+source flow/settings.tcl
+
+read_db $::env(IN_DB)
+
+# Sign-off holds the scan enable low in functional mode, and so do the views
+set ::scan_en_free     0
+set ::clock_tree_built 1
+
+# ------------------------------------------------------------------------------
+# Timing view of one corner
+# ------------------------------------------------------------------------------
+
+# With several corners loaded, every view gets the slow clock-to-output, so
+# each corner's view is written in a session of its own, from the final
+# database and the SPEF that the main session wrote beside it.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  set stem   [file rootname $::env(IN_DB)]
+  foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+  }
+  source $rc_script
+  read_spef ${stem}_$corner.spef
+
+  # The clock port's driving cell would be counted into every arc of the
+  # model, so the constraints are read without any driving cell.
+  rename set_driving_cell set_driving_cell_kept
+  proc set_driving_cell {args} {}
+  read_sdc $sdc_func
+  rename set_driving_cell {}
+  rename set_driving_cell_kept set_driving_cell
+  read_spef ${stem}_$corner.spef
+
+  report_checks -path_delay min_max -format end
+  write_timing_model -library_name ${design_top}_$corner ${stem}_$corner.lib
+  exit
+}
+
+set stem     [file rootname $::env(OUT_DB)]
+set def_file [expr {[info exists ::env(OUT_DEF)] ? $::env(OUT_DEF) : "$stem.def"}]
+
+# ------------------------------------------------------------------------------
+# Database, DEF and netlists
+# ------------------------------------------------------------------------------
+
+# Written ahead of extraction, which may drop the router's metal patches
+write_db  $::env(OUT_DB)
+write_def $def_file
+
+# Fill, decap and tap cells carry no logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $stem.v
+write_verilog -include_pwr_gnd $stem.pg.v
+
+# ------------------------------------------------------------------------------
+# Abstract and GDS
+# ------------------------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $stem.lef
+
+# Stock cell layouts of the three thresholds. The SRAMs have no layout in the
+# kit and stay black boxes, as their LEF describes them.
+set cell_gds [lmap flavour {R L SL} {
+  string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds
+}]
+exec python3 scripts/merge_gds.py \
+  --def         $def_file \
+  --top         $design_top \
+  --tech        $platform_dir/KLayout/asap7.lyt \
+  --lef         $tech_lef {*}$cell_lefs {*}$macro_lefs \
+  --gds         {*}$cell_gds \
+  --allow-empty "^$sram_master\$" \
+  --out         $stem.gds >@ stdout 2>@ stderr
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+define_corners slow fast typ
+foreach corner {slow fast typ} {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $rc_script
+
+# The kit has one set of extraction rules, so the corners share the wires'
+# parasitics and differ in their cells.
+extract_parasitics -ext_model_file $rcx_rules
+foreach corner {slow fast typ} {
+  write_spef ${stem}_$corner.spef
+}
+foreach corner {slow fast typ} {
+  read_spef -corner $corner ${stem}_$corner.spef
+}
+
+read_sdc $sdc_func
+foreach corner {slow fast typ} {
+  read_spef -corner $corner ${stem}_$corner.spef
+}
+report_checks -path_delay min_max -format end
+report_worst_slack -max
+report_worst_slack -min
+report_tns
