@@ -196,7 +196,7 @@ endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	$(call ci_step,1_rtl_signoff,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)mutants \
+	$(call ci_step,1_rtl_signoff,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  --out $(CI_DIR)/rtl_signoff) \
 	$(call ci_step,2_layout,$(MAKE) place check_layout OUT=$(OUT) THREADS=$(THREADS)) \
 	$(call ci_step,3_equiv,$(MAKE) equiv OUT=$(OUT) THREADS=$(THREADS) -o $(EQUIV_DB)) \
