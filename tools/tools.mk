@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk : synthesis and layout tool commands
+# tools.mk : synthesis, layout, equivalence and simulation commands
 # ============================================================================
 
 SYNTH_TOOL  := gatesyn
@@ -16,3 +16,10 @@ LAYOUT_RUN = OUT=$(OUT) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit -no_init -no_spl
 
 # Equivalence: tools/equiv.tcl writes the reference and job, then runs eqcheck
 EQUIV_RUN = OUT=$(OUT) THREADS=$(THREADS) tclsh tools/equiv.tcl
+
+# Simulation: $(1) is a file list and $(2) the top module
+SIM_TOOL := poppy
+SIM_RUN = $(SIM_TOOL) sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps -f $(1) --top $(2)
+
+# Netlists run on the kit's cell models with their timing off
+SIM_NETLIST_RUN = $(SIM_TOOL) sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
