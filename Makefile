@@ -248,6 +248,54 @@ check_cases: $(OUT)/tech/asap7_tech_m7.lef
 	$(call expect_fail,cd tests/cases/clock_skew && IN_DB=design.def $(call LAYOUT_RUN,../../../scripts/check_clock.tcl) > /dev/null)
 
 # ----------------------------------------------------------------------------
+# Scan shift and unknown states in simulation
+# ----------------------------------------------------------------------------
+
+CELL_MODELS := $(KIT)/verilog/stdcell
+
+# Every chain of the netlist shifts a pattern from scan_in to scan_out in
+# exactly the length that the stitch report gives it
+SCAN_NETLIST ?= $(FINAL).v
+SCAN_CHAINS  ?= $(OUT)/6_scan_chains.tsv
+SCAN_DIR      = $(OUT)/scan_shift
+
+# Control outputs stay known after both resets from an unknown start, in the
+# RTL and, where XCHECK_NETLIST names one, in a netlist
+XCHECK_FILES   ?= $(RTL_FILES)
+XCHECK_NETLIST ?=
+XCHECK_DIR      = $(OUT)/xcheck
+XCHECK_SOURCES  = model/fakeram_256x128.v model/icg_cells.v $(XCHECK_FILES) tests/xcheck/xcheck_tb.sv
+
+.PHONY: scan_shift xcheck
+
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/netlist_sim_setup.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/netlist_sim_setup.py --netlist $(SCAN_NETLIST) --kit-models $(CELL_MODELS) \
+	  --chains $(SCAN_CHAINS) --out $(SCAN_DIR) model/fakeram_256x128.v tests/scan/scan_shift_tb.sv
+	$(call SIM_NETLIST_RUN,$(SCAN_DIR)/files.f,scan_shift_tb) 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+	@grep -q '^scan shift: [0-9]* chains passed' $(SCAN_DIR)/scan_shift.log
+
+xcheck: $(XCHECK_SOURCES) $(XCHECK_NETLIST) scripts/netlist_sim_setup.py
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_SOURCES) > $(XCHECK_DIR)/rtl.f
+	@status=0; \
+	$(call SIM_RUN,$(XCHECK_DIR)/rtl.f,xcheck_tb) 2>&1 | tee $(XCHECK_DIR)/rtl.log || status=1; \
+	grep -q '^xcheck: passed' $(XCHECK_DIR)/rtl.log || status=1; \
+	if [ -n "$(XCHECK_NETLIST)" ]; then \
+	  python3 scripts/netlist_sim_setup.py --netlist $(XCHECK_NETLIST) --kit-models $(CELL_MODELS) \
+	    --out $(XCHECK_DIR)/netlist model/fakeram_256x128.v tests/xcheck/xcheck_tb.sv || status=1; \
+	  $(call SIM_NETLIST_RUN,$(XCHECK_DIR)/netlist/files.f,xcheck_tb) 2>&1 | tee $(XCHECK_DIR)/netlist.log || status=1; \
+	  grep -q '^xcheck: passed' $(XCHECK_DIR)/netlist.log || status=1; \
+	fi; \
+	exit $$status
+
+# Netlist of the placed design, for the checks above ahead of the final stage
+$(OUT)/7_place.v: $(OUT)/7_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	IN_DB=$< OUT_NETLIST=$@ CHECK_NETLIST=$(SCAN_DIR)/7_place_check.v REMOVED_PORTS="$(SCAN_OUTPUTS)" \
+	  $(call LAYOUT_RUN,scripts/write_netlist.tcl)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -259,7 +307,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/build.log || failed=1; \
-	$(MAKE) -k layout_checks check_cases OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/checks.log || failed=1; \
+	$(MAKE) -k layout_checks check_cases scan_shift xcheck OUT=$(OUT) THREADS=$(THREADS) \
+	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(SIGNOFF_DIR)/checks.log || failed=1; \
 	signoff run signoff/conilon_dbt.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log || failed=1; \
 	test $$failed -eq 0
 
