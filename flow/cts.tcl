@@ -96,7 +96,7 @@ proc tree_leaves {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
@@ -130,7 +130,7 @@ foreach entry $sram_clocks {
   set best_distance 1e18
   foreach leaf [tree_leaves $root] {
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set feed [input_net [$driver getInst]]

@@ -35,6 +35,20 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # ------------------------------------------------------------------------------
 
 buffer_ports -buffer_cell $port_buffer_cell
+
+# Timing repair may otherwise move loads from a port buffer onto the port
+# itself, which leaves a port that meets logic with no buffer. The nets
+# between the ports and their buffers are fixed from here on.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 repair_design
 
 # ------------------------------------------------------------------------------

@@ -48,6 +48,21 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_cdc.req", "u_control_cdc.ack", "u_status_cdc.req", "u_status_cdc.ack"]
+reason = "four-phase handshake: request and acknowledgment each enter a two-flop dbt_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_cdc.hold", "u_status_cdc.hold"]
+to     = ["u_control_cdc.dst_data", "u_status_cdc.dst_data"]
+reason = "the hold register is stable while the request is high and is captured on the synchronized request"
+
+# ----------------------------------------------------------------------------
 # Ports the specification's budgets leave out
 # ----------------------------------------------------------------------------
 
