@@ -27,55 +27,90 @@ The table gives every finding. Severity is serious where the case loses or
 duplicates data, stalls a release or breaks a sign-off target, and minor
 otherwise.
 
-===== ====================================================== ======== ========================================================== ================================================
-No.   Failing case                                           Severity Fix                                                        Covered by
-===== ====================================================== ======== ========================================================== ================================================
-R1    The kit's SRAM model ORs writes: after reset a         serious  The project's own overwriting model of the macro is used   every run (random SRAM contents at start);
-      clean-line write of byte 0 leaves the other bytes               in every simulation, stated as an assumption about the     ``+test=directed`` clean write then release
-      unknown, and no write can clear a bit                           abstract macro (specification section 1)
-R2    Only positions 0 and 96 dirty. Level one picks group   serious  A clean line joins the release only above the new pick in  ``dbt_pipeline`` Murphi model (three groups);
-      0 and holds group 3 ahead. A notice to position 40              its group or in or beyond the new look group. Clean        ``+test=directed`` lookahead case
-      joins the release, but no step looks at group 1                 positions in skipped groups go to the next epoch. The
-      again, so its bytes are written one release late                scan ends only when both levels find nothing
-R3    Line 7 of bank 2 is issued at edge E. A notice to it   serious  A line is clean for a notice when its next bit is clear    ``+test=directed`` notice at the issue edge;
-      checked before E still reads its current bit as set,            and its current bit is clear or cleared by an issue at     Murphi exact-mask invariant
-      does a read-modify-write of the stale word, and the             this edge (specification 3.3)
-      next release writes bytes 0 to 3 a second time
-R4    Lines 10 and 20 dirty. Line 10 is issued and 20        serious  The race rule is judged against the scan state that the    ``dbt_pipeline`` Murphi model;
-      picked at edge 3. A notice to clean line 15 joins the           edge establishes (new pick, new look group), and a line    ``+test=directed`` front-and-pick case
-      release, but the search already looks past 20                   counts as issued once the scan has passed it
-R5    A bank at peak rate on dirty lines keeps its port      serious  A notice to the waiting pick is its issue (picked-line     ``+test=busy_bank``
-      busy at every edge, so the scan never passes it and             rule). A merge register writes a repeated line without a
-      release-done never comes while the stream lasts                 read. A stream of distinct dirty lines is a stated limit
-R6    Ten writebacks outstanding at a core reset. After it,  serious  The integration notes require the memory side to be       ``+test=resets`` acknowledgments across a core
-      an old acknowledgment arrives, and release-done is              reset with the block. The testbench's memory model drops   reset
-      pulsed while a new writeback is unacknowledged                  its pending acknowledgments on ``rst_n``
-R7    With a reset synchronizer inside, registers leave      serious  Both resets arrive synchronous to their clocks and are     ``+test=resets`` first-cycle accesses
-      reset at the third or fourth edge, so a notice in the           timed as inputs. The first accepting edge is given
-      first cycle may be dropped without trace                        (interface specification section 9)
-R8    A 15 um channel with 2 um halos leaves 11 um rows,     serious  19 um channels, checked by the floorplan script in CI     floorplan check in CI; ``signoff run --early``
-      under the 14 um at which rows get no taps                                                                                   on the placed design
-R9    Resetting every register puts a gate before about      minor    Only control state and valid bits are reset. The size      cell counts at first synthesis and placement
-      5,300 data scan flops, and the size estimate left out           estimate includes port and hold buffers                    (run records)
-      port and hold buffers
-R10   One clock gate for a 577-flop through-bus stage gives  minor    Wide registers are gated in slices of at most 32 flops     port-register skew measurement after the tree
-      about 190 ps from the gate to its leaves, against
-      about 95 ps for a bitmap group
-R11   An outstanding limit of zero would block every issue   minor    Zero means no limit                                        ``+test=ring`` limit zero
-R12   A core reset during a snapshot transfer, or a counter  minor    The snapshot source changes only while the handshake is    ``+test=ring`` counter read across its carry
-      read as two ring words across a refresh, returns a              idle, and every word of one frame is answered from one
-      mix such as 0x0001FFFF                                          snapshot taken at the header
-R13   A notice meets both the merge rule and the picked-     serious  The picked-line rule overrides the merge rule: such a      ``+test=directed`` repeated line at the waiting
-      line rule: N1 writes line X, N2 to X merges without a           notice always reads and never writes, and the race check   pick; ``dbt_pipeline`` Murphi model
-      read, and is also taken as X's issue, so the                    tells the mask bank so (specification 3.3)
-      writeback misses N1's bytes
-R14   After a reset of one domain alone, core and ring hold  serious  The control value is refreshed continuously. After a core  ``+test=ring`` and ``+test=resets`` control value
-      different limits (16 in the register, none in the               reset the core holds every issue until its first copy      after each reset alone
-      core), because only status was refreshed                        has arrived
-R15   A ring reset between a write frame's header and its    serious  A frame is one unbroken run of ``ring_in_valid`` with an   ``+test=ring`` ring reset in mid-frame
-      data makes the node take the data word 0x0000 as a              idle cycle between frames. After a reset the node drops
-      header with hop count zero and lose frame alignment             words until it has seen an idle cycle
-===== ====================================================== ======== ========================================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM model ORs writes: after reset a clean-line write of byte 0 leaves the other bytes unknown, and no write can clear a bit
+     - serious
+     - The project's own overwriting model of the macro is used in every simulation, stated as an assumption about the abstract macro (specification section 1)
+     - every run (random SRAM contents at start); ``+test=directed`` clean write then release
+   * - R2
+     - Only positions 0 and 96 dirty. Level one picks group 0 and holds group 3 ahead. A notice to position 40 joins the release, but no step looks at group 1 again, so its bytes are written one release late
+     - serious
+     - A clean line joins the release only above the new pick in its group or in or beyond the new look group. Clean positions in skipped groups go to the next epoch. The scan ends only when both levels find nothing
+     - ``dbt_pipeline`` Murphi model (three groups); ``+test=directed`` lookahead case
+   * - R3
+     - Line 7 of bank 2 is issued at edge E. A notice to it checked before E still reads its current bit as set, does a read-modify-write of the stale word, and the next release writes bytes 0 to 3 a second time
+     - serious
+     - A line is clean for a notice when its next bit is clear and its current bit is clear or cleared by an issue at this edge (specification 3.3)
+     - ``+test=directed`` notice at the issue edge; Murphi exact-mask invariant
+   * - R4
+     - Lines 10 and 20 dirty. Line 10 is issued and 20 picked at edge 3. A notice to clean line 15 joins the release, but the search already looks past 20
+     - serious
+     - The race rule is judged against the scan state that the edge establishes (new pick, new look group), and a line counts as issued once the scan has passed it
+     - ``dbt_pipeline`` Murphi model; ``+test=directed`` front-and-pick case
+   * - R5
+     - A bank at peak rate on dirty lines keeps its port busy at every edge, so the scan never passes it and release-done never comes while the stream lasts
+     - serious
+     - A notice to the waiting pick is its issue (picked-line rule). A merge register writes a repeated line without a read. A stream of distinct dirty lines is a stated limit
+     - ``+test=directed`` busy bank on distinct lines and on the waiting line
+   * - R6
+     - Ten writebacks outstanding at a core reset. After it, an old acknowledgment arrives, and release-done is pulsed while a new writeback is unacknowledged
+     - serious
+     - The integration notes require the memory side to be reset with the block. The testbench's memory model drops its pending acknowledgments on ``rst_n``
+     - ``+test=resets`` and ``+test=directed`` acknowledgments across a core reset
+   * - R7
+     - With a reset synchronizer inside, registers leave reset at the third or fourth edge, so a notice in the first cycle may be dropped without trace
+     - serious
+     - Both resets arrive synchronous to their clocks and are timed as inputs. The first accepting edge is given (interface specification section 9)
+     - ``+test=resets`` first-cycle accesses
+   * - R8
+     - A 15 um channel with 2 um halos leaves 11 um rows, under the 14 um at which rows get no taps
+     - serious
+     - 19 um channels, checked by the floorplan script in CI
+     - floorplan check in CI; ``signoff run --early`` on the placed design
+   * - R9
+     - Resetting every register puts a gate before about 5,300 data scan flops, and the size estimate left out port and hold buffers
+     - minor
+     - Only control state and valid bits are reset. The size estimate includes port and hold buffers
+     - cell counts at first synthesis and placement (run records)
+   * - R10
+     - One clock gate for a 577-flop through-bus stage gives about 190 ps from the gate to its leaves, against about 95 ps for a bitmap group
+     - minor
+     - Wide registers are gated in slices of at most 32 flops
+     - port-register skew measurement after the tree
+   * - R11
+     - An outstanding limit of zero would block every issue
+     - minor
+     - Zero means no limit
+     - ``+test=ring`` limit zero
+   * - R12
+     - A core reset during a snapshot transfer, or a counter read as two ring words across a refresh, returns a mix such as 0x0001FFFF
+     - minor
+     - The snapshot source changes only while the handshake is idle, and every word of one frame is answered from one snapshot taken at the header
+     - ``+test=ring`` counter read across its carry
+   * - R13
+     - A notice meets both the merge rule and the picked-line rule: N1 writes line X, N2 to X merges without a read, and is also taken as X's issue, so the writeback misses N1's bytes
+     - serious
+     - The picked-line rule overrides the merge rule: such a notice always reads and never writes, and the race check tells the mask bank so (specification 3.3)
+     - ``+test=directed`` waiting line written twice; ``dbt_pipeline`` Murphi model
+   * - R14
+     - After a reset of one domain alone, core and ring hold different limits (16 in the register, none in the core), because only status was refreshed
+     - serious
+     - The control value is refreshed continuously. After a core reset the core holds every issue until its first copy has arrived
+     - ``+test=ring`` and ``+test=resets`` control value after each reset alone
+   * - R15
+     - A ring reset between a write frame's header and its data makes the node take the data word 0x0000 as a header with hop count zero and lose frame alignment
+     - serious
+     - A frame is one unbroken run of ``ring_in_valid`` with an idle cycle between frames. After a reset the node drops words until it has seen an idle cycle
+     - ``+test=ring`` ring reset in mid-frame
 
 3 Budgets rechecked without a fault
 ===================================

@@ -367,10 +367,10 @@ Both resets may overlap in any way. Each side behaves as above.
 
 The figures below hold with ``wb_ready`` high and acknowledgments returned.
 
-========================================== ============ =========================
-Figure                                     Value        Condition
-========================================== ============ =========================
-Notices taken                              4.0 a cycle  all eight banks at peak
-Release request to first ``wb_valid``      6 cycles     section 5.2
-Fully dirty drain (2,048 writebacks)       at most 2,059 cycles   intake idle
-========================================== ============ =========================
+===================================== ==================== =======================
+Figure                                Value                Condition
+===================================== ==================== =======================
+Notices taken                         4.0 a cycle          all eight banks at peak
+Release request to first ``wb_valid`` 6 cycles             section 5.2
+Fully dirty drain (2,048 writebacks)  at most 2,059 cycles intake idle
+===================================== ==================== =======================

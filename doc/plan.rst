@@ -85,24 +85,24 @@ logic they must clear:
 The RTL has one module per file. SRAMs, clock gates and synchronizers are
 behind wrappers. The units are listed in the table below.
 
-===================== ===== ============================================================ ===================
-Unit                  Count Function                                                     Main storage
-===================== ===== ============================================================ ===================
-dbt_notice_stage      8     input registers of one bank's notice, overrun check          137 flops
-dbt_bitmap            1     both epoch bitmaps, group summary, race check, set and clear 4,224 flops
-dbt_scanner           1     release control, two-level find-first, scan front, issue    about 120 flops
-dbt_mask_bank         8     SRAM port schedule, read-modify-write, merge register        1 SRAM, 280 flops
-dbt_mask_select       1     eight-way select of the read mask and its register           140 flops
-dbt_wb_queue          1     writeback queue and output register                          139 flops an entry
-dbt_ack_counter       1     outstanding count, limit check                               about 30 flops
-dbt_core_regs         1     sticky flags and counters, status snapshot source           about 75 flops
-dbt_xbar_stage        2     one through-bus register stage                               577 flops
-dbt_ring_node         1     ring framing, hop-count addressing, registers                ring domain
-dbt_cdc_handshake     2     four-phase transfer of a register between the clocks         both domains
-dbt_sram_256x128      8     wrapper of fakeram_256x128
-dbt_clock_gate        many  wrapper of ICGx1 with the scan enable on its test enable
-dbt_sync              4     two-flop synchronizer
-===================== ===== ============================================================ ===================
+================= ===== ============================================================ ==================
+Unit              Count Function                                                     Main storage
+================= ===== ============================================================ ==================
+dbt_notice_stage  8     input registers of one bank's notice, overrun check          138 flops
+dbt_bitmap        1     both epoch bitmaps, group summary, race check, set and clear 4,160 flops
+dbt_scanner       1     release control, two-level find-first, scan front, issue     153 flops
+dbt_mask_bank     8     SRAM port schedule, read-modify-write, merge register        1 SRAM, 287 flops
+dbt_mask_select   1     eight-way select of the read mask and its register           140 flops
+dbt_wb_queue      1     writeback queue and output register                          139 flops an entry
+dbt_ack_counter   1     outstanding count, limit check                               about 30 flops
+dbt_core_regs     1     sticky flags and counters, status snapshot source            74 flops
+dbt_xbar_stage    2     one through-bus register stage                               577 flops
+dbt_ring_node     1     ring framing, hop-count addressing, registers                86 flops
+dbt_cdc_handshake 2     four-phase transfer of a register between the clocks         39 and 199 flops
+dbt_sram_256x128  8     wrapper of fakeram_256x128
+dbt_clock_gate    346   wrapper of ICGx1 with the scan enable on its test enable
+dbt_sync          4     two-flop synchronizer
+================= ===== ============================================================ ==================
 
 3.2 Positions and bitmaps
 -------------------------
