@@ -12,6 +12,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/model.mk
 
+.DEFAULT_GOAL := all
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
