@@ -287,6 +287,19 @@ macros fill 48% of the core at the start of placement. The eight SRAMs
 the utilization's width and the SRAM row (section 5.2) plus a 20 um west
 column for the notice stages.
 
+The outline was fixed at RTL freeze (section 8), from the first placement
+at queue depth 8. The table below gives it.
+
+=========== ================== ======
+Outline     Size (um)          Ratio
+=========== ================== ======
+die         246.24 x 164.16    3:2
+core        239.76 x 159.84    3:2
+=========== ================== ======
+
+The core height is a multiple of 2.16 um so that the SRAMs' M4 pins land on
+tracks. Cells and macros fill 48.2% of the core at the start of placement.
+
 5.2 SRAM row
 ------------
 
@@ -379,3 +392,13 @@ message ordering and the notice and scan pipelines at the smallest size at
 which requests collide. Sign-off is the installed ``signoff`` command with
 ``signoff/conilon_dbt.toml``, which includes the specification's locked
 limits.
+
+8 RTL freeze
+============
+
+The RTL was frozen at commit a5aa765, with ``WB_QUEUE_DEPTH`` at 8 and the
+outline of section 5.1, once a full build from a clean checkout had passed
+the testbench, coverage (100% of lines and branches), equivalence, netlist
+simulation, timing and the layout checks. From then on an RTL change needs
+a reason from a report, a review or a failing test, and is recorded in the
+run records.
