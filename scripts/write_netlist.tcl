@@ -29,6 +29,11 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   foreach port $::env(REMOVED_PORTS) {
     if {$name eq $port || [string match "$port\\\[*\\\]" $name]} {
+      # Port nets are fixed after placement; the copy only drops the port
+      set net [$bterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
       odb::dbBTerm_destroy $bterm
       incr removed
       break
