@@ -293,12 +293,12 @@ at queue depth 8. The table below gives it.
 =========== ================== ======
 Outline     Size (um)          Ratio
 =========== ================== ======
-die         246.24 x 164.16    3:2
-core        239.76 x 159.84    3:2
+die         243.00 x 162.00    3:2
+core        236.52 x 157.68    3:2
 =========== ================== ======
 
 The core height is a multiple of 2.16 um so that the SRAMs' M4 pins land on
-tracks. Cells and macros fill 48.2% of the core at the start of placement.
+tracks. Cells and macros fill 48.6% of the core at the start of placement.
 
 5.2 SRAM row
 ------------

@@ -23,6 +23,7 @@ R01   synthesis        ee199a1+    -214.7   -34,837 --    --       --    17,414 
 R02   placement        ee199a1+    +59.6    0       --    0.098    --    19,244    ``r02_first_placement.rst``
 R03   placement        a5aa765     +84.3    0       --    0.099    --    18,883    ``r03_queue_depth.rst``
 R04   sign-off         0ddba62     +52.6    0       +9.3  --       0     --        ``r04_first_signoff.rst``
+R05   sign-off         606f40c     +67.8    0       +7.0  --       0     19,612    ``r05_signoff.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 A commit marked ``+`` is that commit with the then-uncommitted bitmap and

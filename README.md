@@ -15,10 +15,14 @@ stripes, and the logic below the row.
 
 ## Status
 
-The RTL is frozen at commit a5aa765, with the outline fixed (die 246.24 x
-164.16 um, core 239.76 x 159.84 um). The design is not signed off yet: the
-latest whole sign-off run is described in `runs/r05_signoff.rst`, and
-every miss that is still open stands in `signoff/pending` with its figure.
+The RTL is frozen at commit a5aa765, with the outline fixed (die 243.00 x
+162.00 um, core 236.52 x 157.68 um). The design is not signed off. The
+whole sign-off run R05 (`make signoff` on a clean checkout of commit
+606f40c) passed 27 checks and failed one: `record`, because
+`runs/signoff.csv` had not been written yet. The recording run of the
+sign-off figures is still open, and it stands in `signoff/pending`. That
+run had no `../shared/lock` beside its checkout, so its `lock` check was
+not applicable there; CI compares the lock at every landing.
 
 ## Targets and results
 
@@ -30,9 +34,12 @@ abstract views are estimates.
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) | met in func and shift | sign-off slack, R05 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | see `runs/r05_signoff.rst` | sign-off slack, R05 |
-| Hold at SS and FF, both modes | slack >= 0 | see `runs/r05_signoff.rst` | sign-off slack, R05 |
-| Port-register clock skew | 30 ps | 14.4 ps (SS), 10.5 ps (FF) | `check_clock`, R05 |
+| Clock-pin slew at TT | 60 ps | 34.1 ps | sign-off clocks, R05 |
+| Power in the workload run | none | 56.1 mW, 43.6 mW of it the SRAM estimate | sign-off power, R05 |
+| Router and DRC violations | none | 0 and 0 | sign-off routing and drc, R05 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | sign-off slack, R05 |
+| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | sign-off slack, R05 |
+| Port-register clock skew | 30 ps | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | sign-off clocks, R05 |
 | SLVT share of instances | at most 25% | 1.7% | `check_vt_share`, R05 |
 | Shapes and vias above M7 | none | none | `check_layers`, R05 |
 | Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | `check_grid_share`, R05 |
@@ -41,7 +48,7 @@ abstract views are estimates.
 | Fully dirty drain | at most 2,060 cycles | 2,053 cycles | testbench workload |
 | Intake | at least 4.0 writes a cycle | 4.0 | testbench workload |
 | Race check | one cycle | one cycle (check cycle of the notice pipeline) | specification 3.5, testbench |
-| Start utilization, 3:2 outline | 48% | 48.2% | floorplan check |
+| Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R05 |
 | Placed instances | about 48,000 (plan corrected to about 60,000) | 62,173 without fill | R05 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | sign-off bars | passed, 2 equivalent survivors | sign-off mutants, `tb/README.rst` |
