@@ -22,8 +22,9 @@ Every check of function, logic, timing, layout and decks passed:
 equivalence and the RTL comparison (the SRAM clock pins now match),
 netlist simulation of all ten runs from three random starts and from all
 ones, crossings (113 crossings, each covered by the two entries), and
-electrical (every port buffered). The checkout had no ``../shared/lock``
-beside it, so ``lock`` was not applicable in this run; CI compares it.
+electrical (every port buffered). The checkout had no locked copy of the
+limits beside it, so ``lock`` was not applicable in this run; CI compares
+it.
 
 ============================ ================ ================================
 Figure                       Value            Limit

@@ -658,7 +658,7 @@ module conilon_dbt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test helpers: time
+  // Tasks: time
   // ---------------------------------------------------------------------------
 
   task automatic wait_cycles(int n);
@@ -683,7 +683,7 @@ module conilon_dbt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test helpers: stimulus
+  // Tasks: stimulus
   // ---------------------------------------------------------------------------
 
   task automatic traffic_off();
@@ -829,7 +829,7 @@ module conilon_dbt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test helpers: resets
+  // Tasks: resets
   // ---------------------------------------------------------------------------
 
   task automatic core_reset_start(int extra);
@@ -863,7 +863,7 @@ module conilon_dbt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test helpers: ring frames
+  // Tasks: ring frames
   // ---------------------------------------------------------------------------
 
   function automatic bit [15:0] header(bit write, int address, int hops);
@@ -946,7 +946,7 @@ module conilon_dbt_tb;
   // ---------------------------------------------------------------------------
 
   // ---------------------------------------------------------------------------
-  // Test helpers: directed stimulus
+  // Tasks: directed stimulus
   // ---------------------------------------------------------------------------
 
   // A notice placed at its edge whatever the bank's spacing, for overrun and

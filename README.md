@@ -21,8 +21,8 @@ whole sign-off run R05 (`make signoff` on a clean checkout of commit
 606f40c) passed 27 checks and failed one: `record`, because
 `runs/signoff.csv` had not been written yet. The recording run of the
 sign-off figures is still open, and it stands in `signoff/pending`. That
-run had no `../shared/lock` beside its checkout, so its `lock` check was
-not applicable there; CI compares the lock at every landing.
+run's checkout had no locked copy of the limits beside it, so its `lock`
+check was not applicable there; CI compares the lock at every landing.
 
 ## Targets and results
 
