@@ -19,8 +19,10 @@ The RTL is frozen at commit a5aa765, with the outline fixed (die 243.00 x
 162.00 um, core 236.52 x 157.68 um). The design is not signed off. The
 whole sign-off run R05 (`make signoff` on a clean checkout of commit
 606f40c) passed 27 checks and failed one: `record`, because
-`runs/signoff.csv` had not been written yet. The recording run of the
-sign-off figures is still open, and it stands in `signoff/pending`. That
+`runs/signoff.csv` had not been written yet. The figures of that build
+have since been recorded (with `--only`, leaving out the clock and
+constraint checks), and the `record` row stays in `signoff/pending` until a
+whole run has compared against them. That
 run's checkout had no locked copy of the limits beside it, so its `lock`
 check was not applicable there; CI compares the lock at every landing.
 
