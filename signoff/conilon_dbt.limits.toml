@@ -92,3 +92,8 @@ max = 8
 [[goal]]
 figure = "bench_intake_writes_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: die 243.00 x 162.00 um (3:2), from 48% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39370
