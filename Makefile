@@ -304,16 +304,26 @@ $(OUT)/7_place.v: $(OUT)/7_place.odb scripts/write_netlist.tcl
 
 # Rebuilds the level to GDS and views, then runs the sign-off command and the
 # project's own checks. Every step runs; the target fails if any failed.
-SIGNOFF_DIR = $(OUT)/signoff_run
+# SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
+# The two sub-makes stand on lines of their own, marked '+', so that a dry
+# run (make -n signoff) passes -n to them and runs nothing itself: the line
+# that calls the sign-off command is only printed, and the logs and the
+# failure mark of a dry run go to /dev/null.
+SIGNOFF_DIR  = $(OUT)/signoff_run
+SIGNOFF_ARGS ?=
+DRY_RUN     := $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_log  = $(if $(DRY_RUN),/dev/null,$(SIGNOFF_DIR)/$(1))
 
 signoff:
-	@mkdir -p $(SIGNOFF_DIR)
-	@failed=0; \
-	$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/build.log || failed=1; \
-	$(MAKE) -k layout_checks check_cases scan_shift xcheck OUT=$(OUT) THREADS=$(THREADS) \
-	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(SIGNOFF_DIR)/checks.log || failed=1; \
-	signoff run signoff/conilon_dbt.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log || failed=1; \
-	test $$failed -eq 0
+	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
+	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,build.log) \
+	  || echo views >> $(call signoff_log,failed)
+	+$(MAKE) -k layout_checks check_cases scan_shift xcheck OUT=$(OUT) THREADS=$(THREADS) \
+	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(call signoff_log,checks.log) \
+	  || echo checks >> $(call signoff_log,failed)
+	signoff run signoff/conilon_dbt.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,signoff.log) \
+	  || echo signoff >> $(call signoff_log,failed)
+	@if test -e $(SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Housekeeping
