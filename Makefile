@@ -39,7 +39,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts route eco final views layout_checks check_cases check_layout equiv signoff ci clean
+        cts route eco final views check_views layout_checks check_cases check_layout equiv signoff ci clean
 
 all: place
 
@@ -112,14 +112,16 @@ $(eval $(call layout_stage,route,9,IN_DB,$(OUT)/8_cts.odb))
 $(eval $(call layout_stage,eco,10,IN_DB,$(OUT)/9_route.odb))
 
 # Final layout and hand-off views: the main session writes the database,
-# DEF, netlists, LEF, GDS and SPEF, and one session a corner writes Liberty
+# DEF, netlists, LEF, GDS and SPEF, one session a corner writes Liberty and
+# one session a mode writes its constraints
 FINAL       := $(OUT)/11_final
 FINAL_SPEF  := $(addprefix $(FINAL)_,slow.spef fast.spef typ.spef)
 FINAL_VIEWS := $(FINAL).def $(FINAL).v $(FINAL).pg.v $(FINAL).lef $(FINAL).gds $(FINAL_SPEF)
 FINAL_LIBS  := $(addprefix $(FINAL)_,slow.lib fast.lib typ.lib)
+FINAL_SDC   := $(addprefix $(FINAL)_,func.sdc shift.sdc)
 
 final: $(FINAL).odb
-views: $(FINAL).odb $(FINAL_LIBS)
+views: $(FINAL).odb $(FINAL_LIBS) $(FINAL_SDC)
 
 $(OUT)/stamps/final.sha256: $(OUT)/10_eco.odb flow/final.tcl scripts/merge_gds.py $(LAYOUT_INPUTS) FORCE
 	$(hash_inputs)
@@ -133,6 +135,39 @@ $(FINAL_VIEWS): $(FINAL).odb ;
 
 $(FINAL)_%.lib: $(FINAL).odb $(FINAL)_%.spef
 	VIEW_CORNER=$* IN_DB=$(FINAL).odb $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/11_final_$*.log
+
+$(FINAL_SDC): $(FINAL)_%.sdc: $(FINAL).odb $(FINAL_SPEF)
+	VIEW_MODE=$* IN_DB=$(FINAL).odb $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/11_final_$*.log
+
+# ----------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ----------------------------------------------------------------------------
+
+# Each case reads the views in a fresh session: the abstract with one
+# corner's Liberty through a generated wrapper, or the netlist with one
+# mode's constraints and one corner's parasitics. A case that fails, or
+# leaves no result in the report, fails the target. FUNC_SDC and SHIFT_SDC
+# can name other constraints, to see the check fail on them.
+FUNC_SDC     ?= $(FINAL)_func.sdc
+SHIFT_SDC    ?= $(FINAL)_shift.sdc
+VIEW_CASES   := $(addprefix abstract/,slow fast typ) \
+                $(foreach mode,func shift,$(addprefix netlist/$(mode)/,slow fast typ))
+VIEWS_REPORT := $(OUT)/reports/check_views.txt
+
+check_views: scripts/read_views.tcl $(FINAL).lef $(FINAL).v $(FINAL_LIBS) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(OUT)/reports $(OUT)/logs
+	@rm -f $(VIEWS_REPORT).tmp; status=0; \
+	for case in $(VIEW_CASES); do \
+	  log=$(OUT)/logs/check_views_$${case//\//_}.log; \
+	  echo "== $$case" >> $(VIEWS_REPORT).tmp; \
+	  VIEW_CASE=$$case VIEW_STEM=$(FINAL) VIEW_REPORT=$(VIEWS_REPORT).tmp FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    $(call LAYOUT_RUN,scripts/read_views.tcl) > $$log 2>&1 || status=1; \
+	  grep -q "^read_views $$case: " $(VIEWS_REPORT).tmp || { status=1; \
+	    echo "read_views $$case: FAIL (no result, see $$log)" >> $(VIEWS_REPORT).tmp; }; \
+	done; \
+	echo "check_views: $$(grep -c ': PASS$$' $(VIEWS_REPORT).tmp) of $(words $(VIEW_CASES)) cases passed" \
+	  >> $(VIEWS_REPORT).tmp; \
+	mv $(VIEWS_REPORT).tmp $(VIEWS_REPORT); cat $(VIEWS_REPORT); exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
@@ -318,7 +353,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
 	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,build.log) \
 	  || echo views >> $(call signoff_log,failed)
-	+$(MAKE) -k layout_checks check_cases scan_shift xcheck OUT=$(OUT) THREADS=$(THREADS) \
+	+$(MAKE) -k layout_checks check_cases scan_shift xcheck check_views OUT=$(OUT) THREADS=$(THREADS) \
 	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(call signoff_log,checks.log) \
 	  || echo checks >> $(call signoff_log,failed)
 	signoff run signoff/conilon_dbt.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,signoff.log) \

@@ -40,6 +40,52 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+
+# Each mode is read in a session of its own, over the parasitics of all three
+# corners, so that every port budget refers to the register nearest the mean
+# clock arrival at each corner. The timer then writes the mode back out with
+# those reference pins resolved, which frees it from the helper that the
+# source constraints call.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set stem [file rootname $::env(IN_DB)]
+  define_corners slow fast typ
+  foreach corner {slow fast typ} {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  source $rc_script
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+  read_sdc [set sdc_$mode]
+  write_sdc ${stem}_$mode.sdc
+
+  # write_sdc names the slow library in every set_driving_cell, and writes the
+  # SRAM's derates once for each corner's copy of its library. The library
+  # name is dropped, so that each corner takes its own view of the cell as in
+  # the source constraints, and so are the repeated derates.
+  set stream [open ${stem}_$mode.sdc]
+  set lines  [split [read -nonewline $stream] \n]
+  close $stream
+  set kept {}
+  foreach line $lines {
+    regsub {^set_driving_cell -library \S+ } $line {set_driving_cell } line
+    if {[string match set_timing_derate* $line] && $line in $kept} {
+      continue
+    }
+    lappend kept $line
+  }
+  set stream [open ${stem}_$mode.sdc w]
+  puts $stream [join $kept \n]
+  close $stream
+  exit
+}
+
 set stem     [file rootname $::env(OUT_DB)]
 set def_file [expr {[info exists ::env(OUT_DEF)] ? $::env(OUT_DEF) : "$stem.def"}]
 
