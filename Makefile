@@ -39,7 +39,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts route eco final views check_views layout_checks check_cases check_layout equiv signoff ci clean
+        cts route eco final views check_views picture layout_checks check_cases check_layout equiv signoff ci clean
 
 all: place
 
@@ -168,6 +168,16 @@ check_views: scripts/read_views.tcl $(FINAL).lef $(FINAL).v $(FINAL_LIBS) $(FINA
 	echo "check_views: $$(grep -c ': PASS$$' $(VIEWS_REPORT).tmp) of $(words $(VIEW_CASES)) cases passed" \
 	  >> $(VIEWS_REPORT).tmp; \
 	mv $(VIEWS_REPORT).tmp $(VIEWS_REPORT); cat $(VIEWS_REPORT); exit $$status
+
+# Picture of the routed block for the README: cells, SRAMs, the supply grid
+# from M3 up and the clock tree, with signal wiring hidden
+PICTURE ?= $(OUT)/routed.png
+
+picture: $(FINAL).def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def PICTURE=$(PICTURE) OUT=$(OUT) \
+	  HIDDEN_LAYERS="M1 M2 V1" HIDDEN_NETS="Signal Reset" \
+	  openroad -no_init -exit -threads $(THREADS) scripts/layout_picture.tcl > $(OUT)/logs/picture.log 2>&1
+	@test -s $(PICTURE)
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

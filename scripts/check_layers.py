@@ -167,6 +167,7 @@ def layer_map(path):
 
 
 def gds_layers(path, top_name):
+    """Flat shape count of each (layer, datatype) under the top cells."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -174,11 +175,23 @@ def gds_layers(path, top_name):
     tops = [layout.cell(top_name)] if top_name else list(layout.top_cells())
     if None in tops or not tops:
         raise Unparsed(f"{path}: no top cell {top_name}")
-    used = set()
-    for index in layout.layer_indexes():
-        if any(not top.begin_shapes_rec(index).at_end() for top in tops):
-            info = layout.get_info(index)
-            used.add((info.layer, info.datatype))
+
+    # Copies of each cell under the tops, counted top-down through arrays
+    copies = {top.cell_index(): 1 for top in tops}
+    for index in layout.each_cell_top_down():
+        count = copies.get(index, 0)
+        if not count:
+            continue
+        for instance in layout.cell(index).each_inst():
+            child = instance.cell_index
+            copies[child] = copies.get(child, 0) + count * instance.size()
+
+    used = {}
+    for layer in layout.layer_indexes():
+        shapes = sum(count * layout.cell(index).shapes(layer).size() for index, count in copies.items())
+        if shapes:
+            info = layout.get_info(layer)
+            used[(info.layer, info.datatype)] = shapes
     return used
 
 
@@ -215,11 +228,11 @@ def main():
         if args.gds:
             names = layer_map(args.layer_map)
             cell_layers = set().union(set(), *(gds_layers(path, None) for path in args.cell_gds))
-            for key in sorted(gds_layers(args.gds, args.gds_top)):
+            for key, shapes in sorted(gds_layers(args.gds, args.gds_top).items()):
                 name = names.get(key, "")
                 base = name.split(".")[0]
                 label = f"GDS {key[0]}/{key[1]} {name}".rstrip()
-                counts[label] = counts.get(label, 0) + 1
+                counts[label] = shapes
                 if re.fullmatch(r"(M|V)\d+|Pad", base):
                     if base not in order:
                         faults.append(f"{label}: not in the stack")
@@ -231,9 +244,10 @@ def main():
         print(f"check_layers: cannot run: {error}")
         return 2
 
-    print(f"{'layer':<28} {'uses':>10}")
+    print("DEF rows count wire segments and via references, GDS rows flat shapes")
+    print(f"{'layer':<28} {'count':>10}")
     for name in sorted(counts, key=lambda n: (n.startswith("GDS"), n)):
-        print(f"{name:<28} {counts[name] if not name.startswith('GDS') else 'present':>10}")
+        print(f"{name:<28} {counts[name]:>10}")
     for fault in faults[:50]:
         print(fault)
     if faults:
