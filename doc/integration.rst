@@ -12,46 +12,132 @@ Conilon-DBT integration notes
 
 ``conilon_dbt`` is a hard block of one level, placed beside the slice's
 eight data banks. It is closed on ASAP7 with routing and supply on M1 to M7
-only, so the slice may route over it on M8 and above. Its views are built
-by ``make views``: GDS, LEF, Liberty (slow, typical and fast), the routed
-netlist, SPEF and the constraints of each mode.
+only, so the slice may route over it on M8 and above. The die is 243.00 by
+162.00 um. Every figure in these notes names the run that produced it, and
+the run records in ``runs/`` give the commit.
 
-2 Connections
-=============
+2 Views
+=======
 
-2.1 Resets
-----------
+All views come from the final routed database of one build
+(``build/conilon_dbt/11_final.odb``) and are written by ``make views``. The
+Liberty of each corner and the constraints of each mode are written in a
+session of their own, because with several corners loaded a fast view gets
+the slow clock-to-output. ``make check_views`` reads the views back in
+fresh sessions, and the table gives what each read covered.
 
-Both resets must be synchronous to their own clocks at the block's pins,
-driven by the chip's reset controller, and held for the minimum lengths of
-the interface specification, section 9.
+=========================== ============ ============== ==========================================
+File                        Corner, mode Make target    Checked by
+=========================== ============ ============== ==========================================
+``11_final.gds``            all          ``final``      sign-off drc and lvs; ``check_layers``
+``11_final.def``            all          ``final``      sign-off; ``check_layers``, Vt and grid share
+``11_final.lef``            all          ``final``      ``check_views``: supply pins, pin set
+``11_final.v``              all          ``final``      ``check_views``; sign-off equiv; scan shift
+``11_final.pg.v``           all          ``final``      not read back
+``11_final_slow.lib``       SS, 0.63 V   ``views``      ``check_views``: wrapper links, arcs
+``11_final_fast.lib``       FF           ``views``      ``check_views``: wrapper links, arcs
+``11_final_typ.lib``        TT           ``views``      ``check_views``: wrapper links, arcs
+``11_final_slow.spef``      SS           ``final``      ``check_views`` with the netlist
+``11_final_fast.spef``      FF           ``final``      ``check_views`` with the netlist
+``11_final_typ.spef``       TT           ``final``      ``check_views`` with the netlist
+``11_final_func.sdc``       ``func``     ``views``      ``check_views``: no unconstrained endpoint
+``11_final_shift.sdc``      ``shift``    ``views``      ``check_views``: no unconstrained endpoint
+``tech/``                   all          ``tech``       section 3
+=========================== ============ ============== ==========================================
 
-The acknowledgments carry no tag, so the block cannot tell an
-acknowledgment from before a core reset from a new one. ``rst_n`` must
-therefore reset the memory side of the writeback port together with the
-block, and no acknowledgment of a writeback accepted before the reset may
-reach ``ack_valid`` after it.
+The GDS holds the standard cells merged from the kit's layouts. The SRAMs
+are empty cells of the name in their LEF abstract, so the chip's merge must
+supply their layout. The Liberty views are written without a driving cell
+on any input, the clock port included, so the top's own driving cells
+apply. The mode constraints stand alone: each holds its clocks,
+uncertainties, derates, port budgets, driving cells, loads, case analysis
+and exceptions, with every port budget's reference register resolved, and
+sources no other file. The sources of the constraints stay in
+``constraints/``.
 
-After a core reset the block issues no writeback until the control value
-has arrived from the ring domain, so ``ring_clk`` must run and
-``ring_rst_n`` be released for a release to make progress.
-
-2.2 Through bus
----------------
-
-The slice crossbar's 576-bit return bus enters on the south edge and leaves
-on the north edge with every bit at the same x, two ``clk`` cycles later.
-Its port budgets are 530 ps on each side, counted from the mean clock
-arrival at the block's registers.
-
-2.3 Ring
---------
-
-The block is one node of the slice's register ring. Frames are separated
-by at least one idle cycle (interface specification, section 8).
-
-3 Clocks and timing
+3 Technology set-up
 ===================
+
+The block uses a technology set-up derived at build time from the kit's
+platform files by ``scripts/derive_tech.py``. It reads the technology LEF
+(``asap7_tech_1x_201209.lef``), the wire RC settings (``setRC.tcl``), the
+extraction rules (``rcx_patterns.rules``), the track set-up
+(``openRoad/make_tracks.tcl``), the global-routing layer settings
+(``fastroute.tcl``) and the platform's ``config.mk``. From them it removes
+M8, M9, the pad layer and the cut layers V7 to V9 with their vias and via
+rules, the RC and track lines of those layers, and the extraction rules'
+metals 8 to 10. Nothing is added or changed on M1 to M7. The script fails
+if any output still names a removed layer.
+
+It runs alone as ``make tech`` or as::
+
+    python3 scripts/derive_tech.py --platform $FLOW_HOME/platforms/asap7 --out DIR
+
+4 Pins
+======
+
+Signal pins lie on the die edge, on the layers given below. The counts are
+those of the R06 DEF.
+
+====== ======================================================= ====== ======= ========
+Edge   Ports                                                   Pins   Layer   Count
+====== ======================================================= ====== ======= ========
+west   ``notice0_*`` to ``notice7_*``, bank 0 at the north     1,096  M4, M6  623, 473
+east   ``wb_*``, ``ack_valid``, ``release_*``, ``ring_*``,     215    M4, M6  131, 84
+       clocks, resets, ``scan_*``
+south  ``xbar_in_*``                                           577    M5      577
+north  ``xbar_out_*``, each bit at its ``xbar_in_*`` x         577    M5      577
+====== ======================================================= ====== ======= ========
+
+The through bus keeps one x per bit from the south edge to the north edge,
+so the slice's bus passes straight over the block's position.
+
+5 Power
+=======
+
+The supply pins are the M7 stripes of the block's grid, on which the chip
+grid lands. The table gives their geometry in the block's coordinates
+(R06 DEF). Each stripe runs from y = 2.151 um to y = 159.849 um.
+
+====== ======= ======= ========= ======================
+Net    Stripes Width   Pitch     First center (x)
+====== ======= ======= ========= ======================
+VDD    22      0.544   10.752    5.476 um
+VSS    22      0.544   10.752    4.740 um
+====== ======= ======= ========= ======================
+
+Below them the grid has M6 straps (0.288 um at 5.376 um), M5 straps
+(0.120 um at 5.376 um) that also reach the SRAMs' M4 supply stripes, and
+M1 and M2 rails. The grid takes 15.5% of the M6 tracks and 13.1% of the M7
+tracks.
+
+The block's static drop (0.37% on each rail in R06) is an estimate: it is
+fed over the block's own M7 pins, with no bump map of the slice, and each
+SRAM is counted at an estimated 3 mW, because the SRAMs are abstract.
+
+6 Clocks and timing
+===================
+
+6.1 Clock insertion
+-------------------
+
+The clock insertion delay from each clock port to the registers, for
+balancing at the top, is given below (``check_clock``, R06). Skew is among
+the 2,508 port registers of ``clk`` and the 87 of ``ring_clk``.
+
+========== ========== ============== ========= ============
+Corner     Clock      Insertion (ps) Skew (ps) Slew (ps)
+========== ========== ============== ========= ============
+SS         clk        379.0          14.4      103.8
+FF         clk        204.2          10.5      45.6
+TT         clk        267.4          10.1      65.6
+SS         ring_clk   114.4          0.7       27.9
+FF         ring_clk   61.4           0.7       16.7
+TT         ring_clk   80.6           0.7       20.1
+========== ========== ============== ========= ============
+
+6.2 Port budgets
+----------------
 
 The port budgets of the functional mode are given in the table below. Each
 is the external delay at the pin, counted from the mean arrival of the
@@ -66,11 +152,58 @@ ack_valid                   in         clk       590 ps
 release_req, release_done   in and out clk       530 ps
 xbar_in_*, xbar_out_*       in and out clk       530 ps
 ring_in_*, ring_out_*       in and out ring_clk  2.5 ns
+rst_n                       in         clk       530 ps
+ring_rst_n                  in         ring_clk  2.5 ns
 =========================== ========== ========= ======
 
-4 Power
-=======
+Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
+5 fF. In ``shift`` mode every port has 470 ps (inputs) and 530 ps
+(outputs) on a 10 ns clock.
 
-The supply pins are the M7 stripes of the block's grid, on which the chip
-grid lands. The block's own static drop is held within its share of the
-slice's budget with each SRAM at an estimated 3 mW.
+6.3 Margins
+-----------
+
+The worst slacks at sign-off of R06 are +67.8 ps setup at SS and +7.0 ps
+hold at FF, in ``func``. The hold margin at FF is small: flat timing at the
+top should be read with the block's SPEF, and a top whose clock arrives
+later at the block than the block's own tree assumes must leave that
+margin. Every path into or out of an SRAM is timed with the SRAM's
+typical-only view and a 10% derate, so those paths are estimates.
+
+7 Resets and ring clock
+=======================
+
+Both resets must be synchronous to their own clocks at the block's pins,
+driven by the chip's reset controller, and held for the minimum lengths of
+the interface specification, section 9.
+
+The acknowledgments carry no tag, so the block cannot tell an
+acknowledgment from before a core reset from a new one. ``rst_n`` must
+therefore reset the memory side of the writeback port together with the
+block, and no acknowledgment of a writeback accepted before the reset may
+reach ``ack_valid`` after it.
+
+After a core reset the block issues no writeback until the control value
+has arrived from the ring domain, so ``ring_clk`` must run and
+``ring_rst_n`` be released for a release to make progress. A release
+requested right after a core reset therefore takes longer than the
+6 cycles of normal operation.
+
+The block is one node of the slice's register ring. Frames are separated
+by at least one idle cycle (interface specification, section 8).
+
+8 Estimates and coverage
+========================
+
+The following figures rest on estimates or on checks that the kit does not
+fully support.
+
+- SRAM power: each SRAM is counted at an estimated 3 mW in the drop
+  analysis. The power figure's SRAM share comes from the abstract view.
+- SRAM timing: the SRAM has only a typical view, used at every corner with
+  a 10% derate.
+- IR drop: fed over the block's own M7 pins, with no bump map.
+- LVS: the kit has no LVS deck for the routed block. Sign-off traces the
+  metal to the cells' pins.
+- Antenna: the kit has no antenna rules, so no antenna check was run.
+- Metal fill: none is inserted.

@@ -330,8 +330,9 @@ edges.
 5.4 Pins
 --------
 
-Pins on the west and east edges are on M4 and M6, alternating, and pins on
-the south and north edges are on M5. No shape or via is above M7.
+Pins on the west and east edges are on M4 and M6, which the pin placer
+shares between them, and pins on the south and north edges are on M5. No
+shape or via is above M7.
 
 ====== ============================================= ====== ========
 Edge   Ports                                         Pins   Layers
@@ -342,10 +343,11 @@ south  xbar_in                                       577    M5
 north  xbar_out, same x as xbar_in                   577    M5
 ====== ============================================= ====== ========
 
-The west edge has 548 pins on each of its two layers over about 155 um, a
-pitch of about 0.28 um, against track pitches of 0.048 um (M4) and
-0.064 um (M6). The south and north edges have 577 pins over about 230 um,
-a pitch of about 0.4 um on M5 (track pitch 0.048 um).
+The west edge has 1,096 pins over about 155 um, 623 on M4 and 473 on M6
+in the routed block of run R06, an average pitch of about 0.14 um against
+track pitches of 0.048 um (M4) and 0.064 um (M6). The south and north
+edges have 577 pins over about 230 um, a pitch of about 0.4 um on M5
+(track pitch 0.048 um).
 
 6 Clock tree, scan and power grid
 =================================
