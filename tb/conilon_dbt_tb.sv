@@ -1805,6 +1805,7 @@ module conilon_dbt_tb;
     write_before_pick();
     busy_bank();
     twice_on_waiting_line();
+    waiting_line_after_limit();
     acks_across_reset();
     core_reset(0);
     clean_line_writes();
@@ -2002,6 +2003,44 @@ module conilon_dbt_tb;
       wait_idle(5000, "line written twice while the scan waits");
       release_and_wait(5000, "line written twice, second release");
     end
+  endtask
+
+  // (8) the waiting line held by the limit and written twice, two cycles
+  // apart, with one acknowledgment swept around the second notice. Line 9 is
+  // written after line 7, so the first notice reads before it writes and the
+  // bank's port is still busy when the second one arrives.
+  task automatic waiting_line_after_limit();
+    longint at;
+    int     writes_before;
+    string  which;
+    which = "";
+    set_control(16'd2);
+    for (int d = -4; d < 2; d++) begin
+      void'(dirty_range(0, 30, 31, cyc + 1));
+      void'(notice(2, 7, sparse(8), cyc + 1));
+      void'(notice(2, 9, sparse(8), cyc + 3));
+      wait_scripted();
+      wait_cycles(2);
+      ack_freeze = 1'b1;
+      void'(request(cyc));
+      wait_outstanding(2, 200, "waiting line after the limit");
+      wait_cycles(10);
+
+      // one acknowledgment d edges from the second notice
+      at = cyc + 6;
+      void'(notice(2, 7, sparse(8), at - 2));
+      void'(notice(2, 7, sparse(8), at));
+      ack_at[at + d] = 1'b1;
+      void'(ack_due.pop_front());
+      wait_scripted();
+      ack_freeze = 1'b0;
+      wait_idle(5000, $sformatf("waiting line after the limit, acknowledgment %0d edges from the notice", d));
+      writes_before = line_writes[2 * 256 + 7];
+      release_and_wait(5000, "waiting line after the limit, second release");
+      which = {which, (line_writes[2 * 256 + 7] != writes_before) ? "2" : "1"};
+    end
+    $display("waiting line after the limit: release that took the second notice, acknowledgment -4 to 1 edges from it: %s", which);
+    set_control(16'd0);
   endtask
 
   // ===========================================================================
