@@ -40,17 +40,17 @@ otherwise.
      - The kit's SRAM model ORs writes: after reset a clean-line write of byte 0 leaves the other bytes unknown, and no write can clear a bit
      - serious
      - The project's own overwriting model of the macro is used in every simulation, stated as an assumption about the abstract macro (specification section 1)
-     - every run (random SRAM contents at start); ``+test=directed`` clean write then release
+     - every run (random SRAM contents at start); ``+test=directed`` clean write then release; fault ``sram_or_write``
    * - R2
      - Only positions 0 and 96 dirty. Level one picks group 0 and holds group 3 ahead. A notice to position 40 joins the release, but no step looks at group 1 again, so its bytes are written one release late
      - serious
      - A clean line joins the release only above the new pick in its group or in or beyond the new look group. Clean positions in skipped groups go to the next epoch. The scan ends only when both levels find nothing
-     - ``dbt_pipeline`` Murphi model (three groups); ``+test=directed`` lookahead case
+     - ``dbt_pipeline`` Murphi model (three groups); ``+test=directed`` lookahead case; fault ``look_fold_dropped``
    * - R3
      - Line 7 of bank 2 is issued at edge E. A notice to it checked before E still reads its current bit as set, does a read-modify-write of the stale word, and the next release writes bytes 0 to 3 a second time
      - serious
      - A line is clean for a notice when its next bit is clear and its current bit is clear or cleared by an issue at this edge (specification 3.3)
-     - ``+test=directed`` notice at the issue edge; Murphi exact-mask invariant
+     - ``+test=directed`` notice at the issue edge; Murphi exact-mask invariant; fault ``clean_ignores_issue``
    * - R4
      - Lines 10 and 20 dirty. Line 10 is issued and 20 picked at edge 3. A notice to clean line 15 joins the release, but the search already looks past 20
      - serious
@@ -100,7 +100,7 @@ otherwise.
      - A notice meets both the merge rule and the picked-line rule: N1 writes line X, N2 to X merges without a read, and is also taken as X's issue, so the writeback misses N1's bytes
      - serious
      - The picked-line rule overrides the merge rule: such a notice always reads and never writes, and the race check tells the mask bank so (specification 3.3)
-     - ``+test=directed`` waiting line written twice; ``dbt_pipeline`` Murphi model
+     - ``+test=directed`` waiting line written twice, and written twice while the limit holds it; ``dbt_pipeline`` Murphi model; fault ``merge_over_pick``
    * - R14
      - After a reset of one domain alone, core and ring hold different limits (16 in the register, none in the core), because only status was refreshed
      - serious
@@ -110,7 +110,13 @@ otherwise.
      - A ring reset between a write frame's header and its data makes the node take the data word 0x0000 as a header with hop count zero and lose frame alignment
      - serious
      - A frame is one unbroken run of ``ring_in_valid`` with an idle cycle between frames. After a reset the node drops words until it has seen an idle cycle
-     - ``+test=ring`` ring reset in mid-frame
+     - ``+test=ring`` ring reset in mid-frame; fault ``ring_no_idle_wait``
+
+The faults named in the last column are deliberate bugs of each finding's
+kind. The sign-off command plants each in a copy of the project, and the bench
+must fail on it. The fault ``sync_one_flop`` covers the clock-domain crossings
+in the same way. It cuts the synchronizer to one flop, and the crossings check
+must find that in the resynthesized netlist.
 
 3 Budgets rechecked without a fault
 ===================================

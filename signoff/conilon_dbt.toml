@@ -96,3 +96,40 @@ output_ns = [0.0, 0.530]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Faults of the review's hazards
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "sram_or_write"
+patch = "tests/faults/sram_or_write.patch"
+fails = "bench"
+
+[[fault]]
+name  = "look_fold_dropped"
+patch = "tests/faults/look_fold_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name  = "clean_ignores_issue"
+patch = "tests/faults/clean_ignores_issue.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_over_pick"
+patch = "tests/faults/merge_over_pick.patch"
+fails = "bench"
+
+[[fault]]
+name  = "ring_no_idle_wait"
+patch = "tests/faults/ring_no_idle_wait.patch"
+fails = "bench"
+
+# The crossings check reads files.def, so the build puts the floorplan of the
+# resynthesized netlist in place of the final layout.
+[[fault]]
+name  = "sync_one_flop"
+patch = "tests/faults/sync_one_flop.patch"
+build = "make synth floorplan THREADS=1 && cp build/conilon_dbt/2_floorplan.def build/conilon_dbt/11_final.def"
+fails = "crossings"
