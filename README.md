@@ -9,65 +9,67 @@ M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 
 ![Routed layout of conilon_dbt](doc/figures/routed.png)
 
-The picture shows the routed block of run R06 (commit 2fa47e2): the SRAM
-row in mirrored pairs along the north edge with the mask-bank logic in the
-four channels, the logic below it, the supply grid from M3 to the M7
-supply stripes, and the clock tree. Signal wiring is hidden. It was drawn
-by `make picture` (`scripts/layout_picture.tcl`).
+The picture shows the routed block of release 1.0 (run R07, commit
+3ecce7b): the SRAM row in mirrored pairs along the north edge with the
+mask-bank logic in the four channels, the logic below it, the supply grid
+from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
+hidden. It was drawn by `make picture` (`scripts/layout_picture.tcl`) from
+the R06 DEF, which is identical to R07's.
 
 ## Status
 
+Release 1.0: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
+from a clean clone of commit 3ecce7b, with the locked limits beside it
+(run R07), ended in SIGNOFF PASS: 30 checks passed with the release bars,
+including `lock`, `faults` (6 of 6 caught) and `record` (18 of 18 figures
+within bounds), and nothing was pending. The project's own checks passed
+on the same build: scan shift through all 16 chains, the four-state check
+after reset, SLVT share, grid share, the layer report, port-register skew
+and clock slew, the read-back of every view, and the floorplan check.
+
 The RTL is frozen at commit a5aa765, with the outline fixed (die 243.00 x
 162.00 um, core 236.52 x 157.68 um), which the locked limits hold as a
-goal. The whole sign-off run R06 (`make signoff SIGNOFF_ARGS=--record` from
-a clean clone of commit 2fa47e2, with the locked limits beside it) ended in
-SIGNOFF PASS: 28 checks passed, `lock` was judged, and `record` wrote the
-16 figures of `runs/signoff.csv`. `signoff/pending` is empty.
+goal. The hand-off views and their checks are listed in
+`doc/integration.rst`.
 
-Closed since: the faults of the review's hazards (`[[fault]]` entries,
-`tests/faults/`), the stand-alone mode constraints and the read-back of
-every hand-off view (`make check_views`), and the routed picture. These
-were not part of R06, so a whole run of a later commit has yet to show
-them passing together.
-
-Open: the mutants check drew a third survivor in R06, and two survivors are
-argued equivalent by reading (`tb/README.rst`). The hold margin at the fast
-corner is small (+7.0 ps).
+Open, and not part of the verdict: the mutants check draws three survivors
+(26, 28 and 30), which pass its bars. Their status is given in
+`tb/README.rst`. The hold margin at the fast corner is small (+7.0 ps).
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean clone of commit 2fa47e2 (run
-R06), except where another run is named. Timing is with extracted
-parasitics and 5% OCV. The drain, latency and intake figures come from the
-testbench's workload run. The IR drop and every path into or out of an
-SRAM are estimates, because the SRAMs are abstract: they rest on an
-estimated 3 mW an SRAM and on a typical-only timing view with a 10%
+Figures are from `make signoff` on a clean clone of commit 3ecce7b (run
+R07, release 1.0), except where another run is named. Timing is with
+extracted parasitics and 5% OCV. The drain, latency and intake figures
+come from the testbench's workload run. The IR drop and every path into or
+out of an SRAM are estimates, because the SRAMs are abstract: they rest on
+an estimated 3 mW an SRAM and on a typical-only timing view with a 10%
 derate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | met in func and shift | sign-off slack, R06 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | sign-off slack, R06 |
-| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | sign-off slack, R06 |
-| Port-register clock skew | 58.8 ps (sign-off), 30 ps (specification) | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | sign-off clocks, R06 |
-| Clock-pin slew at TT | 60 ps | 34.1 ps | sign-off clocks, R06 |
-| Power in the workload run | none | 56.1 mW, 43.6 mW of it the SRAM estimate | sign-off power, R06 |
-| Static IR drop per rail, SRAM at 3 mW | at most 3% | 0.37% (estimate) | sign-off ir, R06 |
-| Router and DRC violations | none | 0 and 0 | sign-off routing and drc, R06 |
-| Die area (outline at RTL freeze) | at most 39,370 um2 | 39,366 um2 | sign-off goals, R06 |
-| SLVT share of instances | at most 25% | 1.7% | `check_vt_share`, R06 |
-| Shapes and vias above M7 | none | none | `check_layers`, R06 |
-| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | `check_grid_share`, R06 |
-| Release request to first writeback | at most 8 cycles | 6 cycles | testbench workload, R06 |
-| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | testbench workload, R06 |
-| Intake | at least 4.0 writes a cycle | 4.0 | testbench workload, R06 |
+| Clock | 850 MHz (1.176 ns) | met in func and shift | sign-off slack, R07 |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | sign-off slack, R07 |
+| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | sign-off slack, R07 |
+| Port-register clock skew | 58.8 ps (sign-off), 30 ps (specification) | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | sign-off clocks, R07 |
+| Clock-pin slew at TT | 60 ps | 34.1 ps | sign-off clocks, R07 |
+| Power in the workload run | none | 56.1 mW, 43.6 mW of it the SRAM estimate | sign-off power, R07 |
+| Static IR drop per rail, SRAM at 3 mW | at most 3% | 0.37% (estimate) | sign-off ir, R07 |
+| Router and DRC violations | none | 0 and 0 | sign-off routing and drc, R07 |
+| Die area (outline at RTL freeze) | at most 39,370 um2 | 39,366 um2 | sign-off goals, R07 |
+| SLVT share of instances | at most 25% | 1.7% | `check_vt_share`, R07 |
+| Shapes and vias above M7 | none | none | `check_layers`, R07 |
+| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | `check_grid_share`, R07 |
+| Release request to first writeback | at most 8 cycles | 6 cycles | testbench workload, R07 |
+| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | testbench workload, R07 |
+| Intake | at least 4.0 writes a cycle | 4.0 | testbench workload, R07 |
 | Race check | one cycle | one cycle (check cycle of the notice pipeline) | specification 3.5, testbench |
-| Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R06 |
+| Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R07 |
 | Placed instances | about 48,000 (plan corrected to about 60,000) | 62,173 without fill | R05 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage, R06 |
-| Mutants | sign-off bars | passed, 3 survivors | sign-off mutants, R06, `tb/README.rst` |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage, R07 |
+| Mutants | sign-off bars | passed, 3 survivors | sign-off mutants, R07, `tb/README.rst` |
 
-The routed block's layer report (`check_layers`, R06) counts its shapes by
+The routed block's layer report (`check_layers`, R07) counts its shapes by
 layer. An excerpt is given below. Nothing lies above M7.
 
 | Layer | DEF wires and vias | GDS shapes |
