@@ -77,7 +77,7 @@ It runs alone as ``make tech`` or as::
 ======
 
 Signal pins lie on the die edge, on the layers given below. The counts are
-those of the R06 DEF.
+those of the R07 DEF.
 
 ====== ======================================================= ====== ======= ========
 Edge   Ports                                                   Pins   Layer   Count
@@ -97,7 +97,7 @@ so the slice's bus passes straight over the block's position.
 
 The supply pins are the M7 stripes of the block's grid, on which the chip
 grid lands. The table gives their geometry in the block's coordinates
-(R06 DEF). Each stripe runs from y = 2.151 um to y = 159.849 um.
+(R07 DEF). Each stripe runs from y = 2.151 um to y = 159.849 um.
 
 ====== ======= ======= ========= ======================
 Net    Stripes Width   Pitch     First center (x)
@@ -111,7 +111,7 @@ Below them the grid has M6 straps (0.288 um at 5.376 um), M5 straps
 M1 and M2 rails. The grid takes 15.5% of the M6 tracks and 13.1% of the M7
 tracks.
 
-The block's static drop (0.37% on each rail in R06) is an estimate: it is
+The block's static drop (0.37% on each rail in R07) is an estimate: it is
 fed over the block's own M7 pins, with no bump map of the slice, and each
 SRAM is counted at an estimated 3 mW, because the SRAMs are abstract.
 
@@ -122,7 +122,7 @@ SRAM is counted at an estimated 3 mW, because the SRAMs are abstract.
 -------------------
 
 The clock insertion delay from each clock port to the registers, for
-balancing at the top, is given below (``check_clock``, R06). Skew is among
+balancing at the top, is given below (``check_clock``, R07). Skew is among
 the 2,508 port registers of ``clk`` and the 87 of ``ring_clk``.
 
 ========== ========== ============== ========= ============
@@ -163,7 +163,7 @@ Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
 6.3 Margins
 -----------
 
-The worst slacks at sign-off of R06 are +67.8 ps setup at SS and +7.0 ps
+The worst slacks at sign-off of R07 are +67.8 ps setup at SS and +7.0 ps
 hold at FF, in ``func``. The hold margin at FF is small: flat timing at the
 top should be read with the block's SPEF, and a top whose clock arrives
 later at the block than the block's own tree assumes must leave that

@@ -344,7 +344,7 @@ north  xbar_out, same x as xbar_in                   577    M5
 ====== ============================================= ====== ========
 
 The west edge has 1,096 pins over about 155 um, 623 on M4 and 473 on M6
-in the routed block of run R06, an average pitch of about 0.14 um against
+in the routed block of run R07, an average pitch of about 0.14 um against
 track pitches of 0.048 um (M4) and 0.064 um (M6). The south and north
 edges have 577 pins over about 230 um, a pitch of about 0.4 um on M5
 (track pitch 0.048 um).
