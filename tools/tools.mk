@@ -23,3 +23,27 @@ SIM_RUN = $(SIM_TOOL) sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps -f $
 
 # Netlists run on the kit's cell models with their timing off
 SIM_NETLIST_RUN = $(SIM_TOOL) sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
+
+# Mutant proofs: tools/mutant_proofs/prove.tcl proves each mutant of
+# tools/mutant_proofs/mutants.txt equal to the RTL with eqcheck. Its search
+# keeps about two cores busy beyond its thread count, so it is given 2.
+MUTANT_PROOFS        ?= survivor_26 survivor_28 survivor_30
+MUTANT_PROOF_DIR      = $(OUT)/mutant_proofs
+MUTANT_PROOF_THREADS ?= 2
+MUTANT_PROOF_BUDGET  ?= 900
+MUTANT_PROOF_RUN = OUT=$(OUT) THREADS=$(MUTANT_PROOF_THREADS) PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) \
+  PROOF_DIR=$$(readlink -f $(MUTANT_PROOF_DIR)) tclsh tools/mutant_proofs/prove.tcl
+
+.PHONY: mutant_proofs mutant_proof_cases
+
+# Every mutant runs; the target fails if any is different or undecided
+mutant_proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@status=0; for mutant in $(MUTANT_PROOFS); do \
+	  $(MUTANT_PROOF_RUN) $$mutant $(RTL_FILES) 2>&1 | tee $(MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
+	done; exit $$status
+
+# The proof must find the difference of a mutant that is not equivalent
+mutant_proof_cases:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	$(call expect_fail,$(MUTANT_PROOF_RUN) stuck_low_30 $(RTL_FILES) > $(MUTANT_PROOF_DIR)/stuck_low_30.log 2>&1)
