@@ -33,8 +33,10 @@ goal. The hand-off views and their checks are listed in
 `doc/integration.rst`.
 
 Open, and not part of the verdict: the mutants check draws three survivors
-(26, 28 and 30), which pass its bars. Their status is given in
-`tb/README.rst`. The hold margin at the fast corner is small (+7.0 ps).
+(26, 28 and 30), which pass its bars. Survivor 30 is proved equivalent to
+the RTL by induction (`make mutant_proofs`). The proofs of 26 and 28 are
+undecided within their budget, so those two stay argued by reading only
+(`tb/README.rst`). The hold margin at the fast corner is small (+7.0 ps).
 
 ## Targets and results
 
@@ -67,7 +69,7 @@ derate.
 | Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R07 |
 | Placed instances | about 48,000 (plan corrected to about 60,000) | 62,173 without fill | R05 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage, R07 |
-| Mutants | sign-off bars | passed, 3 survivors | sign-off mutants, R07, `tb/README.rst` |
+| Mutants | sign-off bars | passed, 3 survivors (1 proved equivalent, 2 undecided) | sign-off mutants, R07, `tb/README.rst` |
 
 The routed block's layer report (`check_layers`, R07) counts its shapes by
 layer. An excerpt is given below. Nothing lies above M7.
@@ -111,6 +113,7 @@ signed off.
     make signoff         # everything above, the project's checks and signoff
                          # (SIGNOFF_ARGS=--record or --release passes options)
     make model           # Murphi models
+    make mutant_proofs   # equivalence proofs of the mutant survivors (fails: 2 undecided)
 
 ## Test
 
