@@ -259,9 +259,18 @@ ci:
 # ----------------------------------------------------------------------------
 
 KIT_GDS := $(addprefix $(KIT)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
-LAYOUT_CHECKS := $(addprefix $(OUT)/reports/,check_layers.txt check_vt_share.txt check_grid_share.txt check_clock.txt)
+LAYOUT_CHECKS := $(addprefix $(OUT)/reports/,check_layers.txt check_vt_share.txt check_grid_share.txt check_clock.txt \
+                   check_floorplan.txt)
 
 layout_checks: $(LAYOUT_CHECKS)
+
+# The floorplan check of CI, kept with the other reports of the build
+$(OUT)/reports/check_floorplan.txt: scripts/check_floorplan.tcl $(OUT)/4_scan_swap.def $(OUT)/7_place.def
+	@mkdir -p $(@D)
+	START_DEF=$(OUT)/4_scan_swap.def PLACED_DEF=$(OUT)/7_place.def OUT=$(OUT) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl | tee $@.tmp
+	grep -q "^floorplan check: all passed" $@.tmp
+	mv $@.tmp $@
 
 $(OUT)/reports/check_layers.txt: scripts/check_layers.py $(FINAL).def $(FINAL).gds $(OUT)/tech/asap7_tech_m7.lef
 	@mkdir -p $(@D)
