@@ -39,7 +39,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts route eco final views check_views picture layout_checks check_cases check_layout equiv signoff ci clean
+        cts route eco final views check_views check_views_cases picture layout_checks check_cases check_layout equiv signoff ci clean
 
 all: place
 
@@ -123,7 +123,7 @@ FINAL_SDC   := $(addprefix $(FINAL)_,func.sdc shift.sdc)
 final: $(FINAL).odb
 views: $(FINAL).odb $(FINAL_LIBS) $(FINAL_SDC)
 
-$(OUT)/stamps/final.sha256: $(OUT)/10_eco.odb flow/final.tcl scripts/merge_gds.py $(LAYOUT_INPUTS) FORCE
+$(OUT)/stamps/final.sha256: $(OUT)/10_eco.odb flow/final.tcl scripts/merge_gds.py scripts/cut_abstract_obs.py $(LAYOUT_INPUTS) FORCE
 	$(hash_inputs)
 
 $(FINAL).odb: $(OUT)/stamps/final.sha256
@@ -144,30 +144,67 @@ $(FINAL_SDC): $(FINAL)_%.sdc: $(FINAL).odb $(FINAL_SPEF)
 # ----------------------------------------------------------------------------
 
 # Each case reads the views in a fresh session: the abstract with one
-# corner's Liberty through a generated wrapper, or the netlist with one
-# mode's constraints and one corner's parasitics. A case that fails, or
-# leaves no result in the report, fails the target. FUNC_SDC and SHIFT_SDC
-# can name other constraints, to see the check fail on them.
+# corner's Liberty through a generated wrapper, the netlist with one mode's
+# constraints and one corner's parasitics, the netlist and then the DEF over
+# the cell abstracts, the netlist with supplies, and the GDS. A case that
+# fails, or leaves no result in the report, fails the target. FUNC_SDC,
+# SHIFT_SDC, DEF_VIEW, PG_NETLIST and GDS_VIEW can name other files, to see
+# the check fail on them (check_views_cases).
 FUNC_SDC     ?= $(FINAL)_func.sdc
 SHIFT_SDC    ?= $(FINAL)_shift.sdc
+DEF_VIEW     ?= $(FINAL).def
+PG_NETLIST   ?= $(FINAL).pg.v
+GDS_VIEW     ?= $(FINAL).gds
+VIEW_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEW_CASES   := $(addprefix abstract/,slow fast typ) \
-                $(foreach mode,func shift,$(addprefix netlist/$(mode)/,slow fast typ))
+                $(foreach mode,func shift,$(addprefix netlist/$(mode)/,slow fast typ)) \
+                def/netlist def/layout pg_netlist gds
 VIEWS_REPORT := $(OUT)/reports/check_views.txt
 
-check_views: scripts/read_views.tcl $(FINAL).lef $(FINAL).v $(FINAL_LIBS) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
+check_views: scripts/read_views.tcl scripts/read_gds.py $(FINAL).lef $(FINAL).v $(FINAL_LIBS) $(FINAL_SPEF) \
+             $(FUNC_SDC) $(SHIFT_SDC) $(DEF_VIEW) $(PG_NETLIST) $(GDS_VIEW)
 	@mkdir -p $(OUT)/reports $(OUT)/logs
-	@rm -f $(VIEWS_REPORT).tmp; status=0; \
+	@rm -f $(VIEWS_REPORT).tmp $(VIEWS_REPORT).tmp.netlist; status=0; \
 	for case in $(VIEW_CASES); do \
 	  log=$(OUT)/logs/check_views_$${case//\//_}.log; \
 	  echo "== $$case" >> $(VIEWS_REPORT).tmp; \
-	  VIEW_CASE=$$case VIEW_STEM=$(FINAL) VIEW_REPORT=$(VIEWS_REPORT).tmp FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    $(call LAYOUT_RUN,scripts/read_views.tcl) > $$log 2>&1 || status=1; \
+	  if [ $$case = gds ]; then \
+	    $(VIEW_PYTHON) scripts/read_gds.py --gds $(GDS_VIEW) --def $(FINAL).def --top conilon_dbt \
+	      --sram-lef $(KIT)/lef/fakeram_256x128.lef --layer-map $(KIT)/KLayout/asap7.lyt --top-layer M7 \
+	      --report $(VIEWS_REPORT).tmp > $$log 2>&1 || status=1; \
+	  else \
+	    VIEW_CASE=$$case VIEW_STEM=$(FINAL) VIEW_REPORT=$(VIEWS_REPORT).tmp FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    DEF_VIEW=$(DEF_VIEW) PG_NETLIST=$(PG_NETLIST) $(call LAYOUT_RUN,scripts/read_views.tcl) > $$log 2>&1 || status=1; \
+	  fi; \
 	  grep -q "^read_views $$case: " $(VIEWS_REPORT).tmp || { status=1; \
 	    echo "read_views $$case: FAIL (no result, see $$log)" >> $(VIEWS_REPORT).tmp; }; \
 	done; \
+	rm -f $(VIEWS_REPORT).tmp.netlist; \
 	echo "check_views: $$(grep -c ': PASS$$' $(VIEWS_REPORT).tmp) of $(words $(VIEW_CASES)) cases passed" \
 	  >> $(VIEWS_REPORT).tmp; \
 	mv $(VIEWS_REPORT).tmp $(VIEWS_REPORT); cat $(VIEWS_REPORT); exit $$status
+
+# Each read-back must fail on a copy of its view with one fault, made here:
+# the DEF without one logic instance, the netlist with supplies with one SRAM
+# VDD pin left open, and the GDS with one SRAM placed as a cell of another
+# name. The copies are read in a check_views of their own, held off the
+# final database, and the named check must fail in its report.
+VIEW_FAULTS := $(OUT)/view_faults
+
+# $(call view_fault,NAME,CASES,VIEW=FILE,CHECK)
+define view_fault
+status=0; $(MAKE) check_views OUT=$(OUT) THREADS=$(THREADS) -o $(FINAL).odb VIEWS_REPORT=$(VIEW_FAULTS)/$(1).txt \
+  VIEW_CASES="$(2)" $(3) > $(VIEW_FAULTS)/$(1).log 2>&1 || status=$$?; \
+test $$status -ne 0 && grep "^FAIL  $(4) " $(VIEW_FAULTS)/$(1).txt
+endef
+
+check_views_cases: scripts/make_view_faults.py $(FINAL).def $(FINAL).pg.v $(FINAL).gds
+	@mkdir -p $(VIEW_FAULTS)
+	$(VIEW_PYTHON) scripts/make_view_faults.py --def $(FINAL).def --pg-netlist $(FINAL).pg.v --gds $(FINAL).gds \
+	  --sram fakeram_256x128 --out $(VIEW_FAULTS)
+	$(call view_fault,def,def/netlist def/layout,DEF_VIEW=$(VIEW_FAULTS)/missing_instance.def,instances)
+	$(call view_fault,pg_netlist,pg_netlist,PG_NETLIST=$(VIEW_FAULTS)/open_sram_vdd.pg.v,supply pins)
+	$(call view_fault,gds,gds,GDS_VIEW=$(VIEW_FAULTS)/renamed_sram.gds,sram instances)
 
 # Picture of the routed block for the README: cells, SRAMs, the supply grid
 # from M3 up and the clock tree, with signal wiring hidden
@@ -178,6 +215,40 @@ picture: $(FINAL).def scripts/layout_picture.tcl
 	  HIDDEN_LAYERS="M1 M2 V1" HIDDEN_NETS="Signal Reset" \
 	  openroad -no_init -exit -threads $(THREADS) scripts/layout_picture.tcl > $(OUT)/logs/picture.log 2>&1
 	@test -s $(PICTURE)
+
+# The abstract placed in a trial top: chip stripes drawn on the M7 supply
+# pins and one net routed to a pin of each edge and layer. A session that
+# stops early leaves no verdict, which fails. ABSTRACT_LEF and STRIPE_SHIFT
+# (um) can name another abstract or move the stripes, to see the check fail.
+ABSTRACT_LEF    ?= $(FINAL).lef
+STRIPE_SHIFT    ?= 0
+ABSTRACT_REPORT := $(OUT)/reports/check_abstract.txt
+
+# $(call trial_top,REPORT,SHIFT)
+define trial_top
+@mkdir -p $(OUT)/reports $(OUT)/logs
+@status=0; \
+TRIAL_LEF=$(ABSTRACT_LEF) TRIAL_DIR=$(OUT)/trial_top TRIAL_REPORT=$(1).tmp TRIAL_STRIPE_SHIFT=$(2) \
+  $(call LAYOUT_RUN,scripts/trial_top.tcl) > $(OUT)/logs/$(notdir $(basename $(1))).log 2>&1 || status=1; \
+test -s $(1).tmp || echo "trial_top: no report" > $(1).tmp; \
+tail -n 1 $(1).tmp | grep -q '^check_abstract: PASS$$' || { status=1; \
+  tail -n 1 $(1).tmp | grep -q '^check_abstract: FAIL' || \
+  echo "check_abstract: FAIL (no verdict, see $(OUT)/logs/$(notdir $(basename $(1))).log)" >> $(1).tmp; }; \
+mv $(1).tmp $(1); cat $(1); exit $$status
+endef
+
+.PHONY: check_abstract check_abstract_cases
+
+check_abstract: scripts/trial_top.tcl $(ABSTRACT_LEF) $(TECH_FILES)
+	$(call trial_top,$(ABSTRACT_REPORT),$(STRIPE_SHIFT))
+
+# Stripes half a pitch off the pins must fail
+check_abstract_cases: scripts/trial_top.tcl $(ABSTRACT_LEF) $(TECH_FILES)
+	@mkdir -p $(OUT)/reports $(OUT)/logs
+	$(call expect_fail,TRIAL_LEF=$(ABSTRACT_LEF) TRIAL_DIR=$(OUT)/trial_top_shifted TRIAL_STRIPE_SHIFT=5.376 \
+	  TRIAL_REPORT=$(OUT)/reports/check_abstract_shifted.txt \
+	  $(call LAYOUT_RUN,scripts/trial_top.tcl) > $(OUT)/logs/check_abstract_shifted.log 2>&1)
+	tail -n 1 $(OUT)/reports/check_abstract_shifted.txt | grep '^check_abstract: FAIL'
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
@@ -372,7 +443,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
 	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,build.log) \
 	  || echo views >> $(call signoff_log,failed)
-	+$(MAKE) -k layout_checks check_cases scan_shift xcheck check_views OUT=$(OUT) THREADS=$(THREADS) \
+	+$(MAKE) -k layout_checks check_cases scan_shift xcheck check_views check_views_cases check_abstract check_abstract_cases \
+	  OUT=$(OUT) THREADS=$(THREADS) \
 	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(call signoff_log,checks.log) \
 	  || echo checks >> $(call signoff_log,failed)
 	signoff run signoff/conilon_dbt.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,signoff.log) \

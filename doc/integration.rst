@@ -11,10 +11,47 @@ Conilon-DBT integration notes
 =======
 
 ``conilon_dbt`` is a hard block of one level, placed beside the slice's
-eight data banks. It is closed on ASAP7 with routing and supply on M1 to M7
-only, so the slice may route over it on M8 and above. The die is 243.00 by
-162.00 um. Every figure in these notes names the run that produced it, and
-the run records in ``runs/`` give the commit.
+eight data banks. It is closed on ASAP7 with routing and supply on M1 to M7,
+which is the whole metal stack of the product, as there is no M8 or M9. The
+die is 243.00 by 162.00 um. Every figure in these notes names the run that
+produced it, and the run records in ``runs/`` give the commit.
+
+The slice must not route over the block on any layer. The abstract
+obstructs M1 to M7 over the whole die, except for a cut around each pin, so
+signals are connected only at the pins on the die edges (section 4). The
+one exception is the chip grid, which must land on the block's M7 supply
+stripes. Each chip stripe lies exactly over one supply pin, with the pin's
+x and width, and enters the block from the south edge. The block's stripes
+stop 2.151 um inside the north and south die edges. The 2.151 um band at
+the south edge is empty on M7 under every stripe, so the chip stripe may
+cross it. The band at the north edge is not: the block routes signals on
+M7 there under 13 of the 44 stripes, so no chip stripe may pass the
+stripes' north end (y = 159.849 um).
+
+The stripes' geometry in the block's coordinates is given below (R07 DEF
+and LEF, read by script). The stripes alternate, VSS first from the west,
+with 0.192 um between the two stripes of a pair. Every stripe runs from
+y = 2.151 um to y = 159.849 um.
+
+====== ======= ======= ========= ====================== ======================
+Net    Stripes Width   Pitch     First stripe (x)       Last stripe (x)
+====== ======= ======= ========= ====================== ======================
+VSS    22      0.544   10.752    4.468 to 5.012 um      230.260 to 230.804 um
+VDD    22      0.544   10.752    5.204 to 5.748 um      230.996 to 231.540 um
+====== ======= ======= ========= ====================== ======================
+
+The stripe of index k (0 to 21) of VSS begins at x = 4.468 + 10.752 k um
+and that of VDD at x = 5.204 + 10.752 k um. A chip stripe that leaves a
+pin's x range comes within spacing of the block's M7 obstruction. ``make
+check_abstract`` places the abstract in a trial top, draws the chip stripes
+from the top's south edge onto the pins, and routes one net to a pin of
+each edge and layer (M4 and M6 on the west and east, M5 on the north and
+south). It passes when every supply pin is covered by a stripe of its own
+net, the grid check finds the block connected, no stripe comes within
+0.072 um of an obstruction, the router leaves no violation and every net
+is connected. The release 1.0 abstract (R07) still obstructs the pins, so
+its stripes are shorts to the M7 obstruction. The cuts are in abstracts
+written after release 1.0.
 
 2 Views
 =======
@@ -24,26 +61,29 @@ All views come from the final routed database of one build
 Liberty of each corner and the constraints of each mode are written in a
 session of their own, because with several corners loaded a fast view gets
 the slow clock-to-output. ``make check_views`` reads the views back in
-fresh sessions, and the table gives what each read covered.
+fresh sessions, and the table gives what each read covered. The reads of
+the DEF, the netlist with supplies and the GDS are each seen to fail on a
+copy of their view with one fault, which ``make check_views_cases`` writes
+into the build folder.
 
-=========================== ============ ============== ==========================================
+=========================== ============ ============== ==========================================================================================
 File                        Corner, mode Make target    Checked by
-=========================== ============ ============== ==========================================
-``11_final.gds``            all          ``final``      sign-off drc and lvs; ``check_layers``
-``11_final.def``            all          ``final``      sign-off; ``check_layers``, Vt and grid share
-``11_final.lef``            all          ``final``      ``check_views``: supply pins, pin set
+=========================== ============ ============== ==========================================================================================
+``11_final.gds``            all          ``final``      ``check_views``: top cell, outline, layers, SRAMs; sign-off drc, lvs; ``check_layers``
+``11_final.def``            all          ``final``      ``check_views``: cells, pins, nets as in the netlist; sign-off; ``check_layers``, Vt, grid
+``11_final.lef``            all          ``final``      ``check_views``: supply pins, pin set; ``check_abstract``: trial top
 ``11_final.v``              all          ``final``      ``check_views``; sign-off equiv; scan shift
-``11_final.pg.v``           all          ``final``      not read back
-``11_final_slow.lib``       SS, 0.63 V   ``views``      ``check_views``: wrapper links, arcs
-``11_final_fast.lib``       FF           ``views``      ``check_views``: wrapper links, arcs
-``11_final_typ.lib``        TT           ``views``      ``check_views``: wrapper links, arcs
+``11_final.pg.v``           all          ``final``      ``check_views``: every supply pin on its supply net
+``11_final_slow.lib``       SS, 0.63 V   ``views``      ``check_views``: wrapper links, arcs, hold (section 6.4)
+``11_final_fast.lib``       FF           ``views``      ``check_views``: wrapper links, arcs, hold (section 6.4)
+``11_final_typ.lib``        TT           ``views``      ``check_views``: wrapper links, arcs, hold (section 6.4)
 ``11_final_slow.spef``      SS           ``final``      ``check_views`` with the netlist
 ``11_final_fast.spef``      FF           ``final``      ``check_views`` with the netlist
 ``11_final_typ.spef``       TT           ``final``      ``check_views`` with the netlist
 ``11_final_func.sdc``       ``func``     ``views``      ``check_views``: no unconstrained endpoint
 ``11_final_shift.sdc``      ``shift``    ``views``      ``check_views``: no unconstrained endpoint
 ``tech/``                   all          ``tech``       section 3
-=========================== ============ ============== ==========================================
+=========================== ============ ============== ==========================================================================================
 
 The GDS holds the standard cells merged from the kit's layouts. The SRAMs
 are empty cells of the name in their LEF abstract, so the chip's merge must
@@ -169,6 +209,49 @@ top should be read with the block's SPEF, and a top whose clock arrives
 later at the block than the block's own tree assumes must leave that
 margin. Every path into or out of an SRAM is timed with the SRAM's
 typical-only view and a 10% derate, so those paths are estimates.
+
+6.4 Input hold
+--------------
+
+Each input must hold its value for a time after the clock edge reaches the
+block's clock pin (``clk``, or ``ring_clk`` for the ring inputs). The
+figures below are the hold arcs of the Liberty views, so they contain the
+block's own insertion delay of section 6.1. Each is the worst over the
+arcs' table points with a slew of up to 80 ps at the clock pin and at the
+input. The table is printed by ``scripts/hold_table.py`` from the Liberty
+views of the 1.0 build (commit f02e3e1)::
+
+    python3 scripts/hold_table.py --max-slew 80 --lib SS OUT/11_final_slow.lib \
+      --lib TT OUT/11_final_typ.lib --lib FF OUT/11_final_fast.lib
+
+The table gives the time after the edge at the clock pin before which no
+input of the group may change.
+
+================================== ======== ======= ======= ======= ===========================
+Inputs                             Clock    SS (ps) TT (ps) FF (ps) Worst at SS
+================================== ======== ======= ======= ======= ===========================
+ring_in_*, ring_rst_n, scan_in[15] ring_clk 78.8    62.8    49.3    ``ring_in_valid``
+notice<b>_*                        clk      285.9   212.6   172.0   ``notice4_byte_enable[72]``
+wb_ready, ack_valid                clk      268.6   198.2   155.3   ``wb_ready``
+release_req, rst_n                 clk      284.8   203.1   153.2   ``release_req``
+xbar_in_*                          clk      290.5   214.0   168.7   ``xbar_in_data[316]``
+scan_in[0] to scan_in[14]          clk      289.9   214.1   168.2   ``scan_in[0]``
+scan_en                            none     none    none    none    no hold arc
+================================== ======== ======= ======= ======= ===========================
+
+The scan enable has no hold arc, because the views time the functional mode
+with ``scan_en`` held low. At zero slew the figures are up to 27 ps lower.
+Those are what the read-back of the Liberty views reports as the input hold
+requirement against an ideal clock (263.9 ps at ``xbar_in_data[316]`` at
+SS, 156.7 ps at ``notice7_byte_enable[44]`` at FF).
+
+A top that clocks its launching registers together with the block's
+registers launches one insertion delay after the edge at the block's pin.
+Every insertion delay of section 6.1 (R07) exceeds the figure of its clock
+and corner, by at least 32.2 ps for ``clk`` and 12.1 ps for ``ring_clk``,
+both at FF. A launching register of the top may therefore be clocked
+earlier than the block's registers by at most that difference plus its own
+clock-to-output and wire delay, less its own hold margin.
 
 7 Resets and ring clock
 =======================

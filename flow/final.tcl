@@ -113,7 +113,16 @@ write_verilog -include_pwr_gnd $stem.pg.v
 # Abstract and GDS
 # ------------------------------------------------------------------------------
 
+# The writer covers each used layer with one obstruction of the whole block,
+# pins included. The pins are cut free, and the M7 supply pins opened to the
+# south edge, where the block leaves their columns empty.
 write_abstract_lef -bloat_occupied_layers $stem.lef
+exec python3 scripts/cut_abstract_obs.py \
+  --lef          $stem.lef \
+  --tech         $tech_lef \
+  --def          $def_file \
+  --supply-entry south \
+  --out          $stem.lef >@ stdout 2>@ stderr
 
 # Stock cell layouts of the three thresholds. The SRAMs have no layout in the
 # kit and stay black boxes, as their LEF describes them.

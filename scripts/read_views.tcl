@@ -3,9 +3,11 @@
 # ==============================================================================
 
 # Run by the layout tool from the project root, one case a session, with
-# VIEW_CASE (abstract/CORNER or netlist/MODE/CORNER), VIEW_STEM (the views'
-# path without _CORNER and extension), VIEW_REPORT (a file that the results
-# are appended to), FUNC_SDC and SHIFT_SDC in the environment.
+# VIEW_CASE (abstract/CORNER, netlist/MODE/CORNER, def/netlist, def/layout or
+# pg_netlist), VIEW_STEM (the views' path without _CORNER and extension),
+# VIEW_REPORT (a file that the results are appended to), FUNC_SDC, SHIFT_SDC,
+# DEF_VIEW and PG_NETLIST in the environment. The case def/netlist leaves the
+# netlist's counts beside the report for def/layout, which runs after it.
 
 source flow/settings.tcl
 
@@ -51,12 +53,128 @@ proc need {name body} {
   }
 }
 
+set layout_cases {def/netlist def/layout pg_netlist}
 set parts  [split $view_case /]
 set kind   [lindex $parts 0]
 set corner [lindex $parts end]
 set mode   [expr {$kind eq "netlist" ? [lindex $parts 1] : ""}]
-if {$kind ni {abstract netlist} || $corner ni {slow fast typ} || ($kind eq "netlist" && ![dict exists $scan_hold $mode])} {
+if {$view_case ni $layout_cases &&
+    ($kind ni {abstract netlist} || $corner ni {slow fast typ} || ($kind eq "netlist" && ![dict exists $scan_hold $mode]))} {
   result "case" 0 "unknown case $view_case"
+  finish
+}
+
+# ------------------------------------------------------------------------------
+# DEF and netlists over the cell abstracts
+# ------------------------------------------------------------------------------
+
+# Fill, decap and tap cells are left out of the netlist without supplies
+proc physical_only {master} {
+  regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]
+}
+
+proc supply {object} {
+  expr {[$object getSigType] in {POWER GROUND}}
+}
+
+# Logic instances with their masters, signal pins and signal nets
+proc connectivity {block} {
+  set instances {}
+  foreach inst [$block getInsts] {
+    if {![physical_only [$inst getMaster]]} {
+      dict set instances [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set pins [llength [lmap bterm [$block getBTerms] {if {[supply $bterm]} continue; set bterm}]]
+  set nets [llength [lmap net [$block getNets] {if {[supply $net]} continue; set net}]]
+  list $instances $pins $nets
+}
+
+if {$view_case in $layout_cases} {
+  set file [dict get [list def/netlist $stem.v def/layout $::env(DEF_VIEW) pg_netlist $::env(PG_NETLIST)] $view_case]
+  set counts_file $::env(VIEW_REPORT).netlist
+  need $view_case {
+    foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    if {$view_case eq "def/layout"} {
+      read_def $file
+    } else {
+      read_verilog $file
+      link_design $design_top
+    }
+    set block [ord::get_db_block]
+    if {$block eq "NULL" || [$block getName] ne $design_top} {
+      error "[file tail $file] holds no $design_top"
+    }
+  }
+
+  if {$view_case eq "def/netlist"} {
+    lassign [connectivity $block] instances pins nets
+    set stream [open $counts_file w]
+    puts $stream [list $pins $nets $instances]
+    close $stream
+    result "netlist" [expr {[dict size $instances] > 0}] \
+      "[file tail $file]: [dict size $instances] instances, $pins port bits, $nets nets"
+    finish
+  }
+
+  if {$view_case eq "def/layout"} {
+    need "netlist counts" {
+      set stream [open $counts_file]
+      lassign [read $stream] netlist_pins netlist_nets netlist_instances
+      close $stream
+    }
+    lassign [connectivity $block] instances pins nets
+    set others [expr {[llength [$block getInsts]] - [dict size $instances]}]
+    result "instances" [expr {[dict size $instances] == [dict size $netlist_instances]}] \
+      "[dict size $instances] in [file tail $file] besides $others fill, decap and tap cells, [dict size $netlist_instances] in the netlist"
+    set differ 0
+    dict for {name master} $netlist_instances {
+      if {![dict exists $instances $name] || [dict get $instances $name] ne $master} {
+        incr differ
+      }
+    }
+    result "instance names" [expr {!$differ}] "$differ netlist instances absent from the DEF or of another master"
+    result "pins" [expr {$pins == $netlist_pins}] "$pins signal pins in the DEF, $netlist_pins port bits in the netlist"
+    result "nets" [expr {$nets == $netlist_nets}] "$nets signal nets in the DEF, $netlist_nets in the netlist"
+    finish
+  }
+
+  # Every supply pin of every instance, the SRAMs and taps included
+  set supply_nets {POWER VDD GROUND VSS}
+  set ports [lmap name {VDD VSS} {expr {[$block findBTerm $name] eq "NULL" ? "no $name port" : "$name port"}}]
+  result "supply ports" [expr {[lsearch -glob $ports no*] < 0}] [join $ports {, }]
+  set pins     0
+  set wrong    {}
+  set unfed    {}
+  set by_group {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set group [expr {$master eq $sram_master ? "SRAM" : [regexp {^TAPCELL} $master] ? "tap" : "other"}]
+    set types {}
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      dict incr by_group $group
+      dict set types $type 1
+      set net [expr {[$iterm getNet] eq "NULL" ? "nothing" : [[$iterm getNet] getName]}]
+      if {$net ne [dict get $supply_nets $type]} {
+        lappend wrong "[$inst getName]/[[$iterm getMTerm] getName] on $net"
+      }
+    }
+    if {[dict size $types] < 2} {
+      lappend unfed [$inst getName]
+    }
+  }
+  set groups [lmap {group count} $by_group {string cat "$count on $group cells"}]
+  result "supply pins" [expr {$pins && ![llength $wrong]}] \
+    "[llength [$block getInsts]] instances, $pins supply pins ([join $groups {, }]), [llength $wrong] unconnected or on the wrong net[expr {[llength $wrong] ? ", first: [lindex $wrong 0]" : ""}]"
+  result "power and ground" [expr {![llength $unfed]}] \
+    "[llength $unfed] instances without both a power and a ground pin"
   finish
 }
 
@@ -211,14 +329,24 @@ for clock in json.load(open(sys.argv[1]))["clocks"]:
     set hold_end  [lindex [find_timing_paths -to $block_inputs -path_delay min] 0]
     set out_end   [lindex [find_timing_paths -from [get_pins -of_objects $block -filter "direction == output"] -path_delay max] 0]
     set ends {}
-    foreach {label end} [list setup $setup_end hold $hold_end output $out_end] {
+    foreach {label end} [list setup $setup_end output $out_end] {
       if {$end eq ""} {
         lappend ends "no $label path"
         continue
       }
-      lappend ends [format "%s %.2f ps at %s" $label [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+      lappend ends [format "%s slack %.2f ps at %s" $label [get_property $end slack] [get_full_name [get_property $end endpoint]]]
     }
+    lappend ends [expr {$hold_end eq "" ? "no hold path" : "hold path found"}]
     result "timing check" [expr {$setup_end ne "" && $hold_end ne "" && $out_end ne ""}] [join $ends {, }]
+
+    # With a zero budget and an ideal clock, the worst hold slack is the time
+    # after the edge at the block's clock pin that an input must hold. That is
+    # a figure for the top to meet, not a fault of the block, so it is shown
+    # as such and not judged here.
+    if {$hold_end ne ""} {
+      note [format "      input hold requirement at the block pin, ideal clock: %.2f ps at %s" \
+        [expr {-[get_property $hold_end slack]}] [get_full_name [get_property $hold_end endpoint]]]
+    }
     if {$setup_end ne ""} {
       with_output_to_variable path {report_checks -to [get_property $setup_end endpoint] -path_delay max -digits 2}
       note [string trimright $path]
