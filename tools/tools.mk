@@ -47,3 +47,4 @@ mutant_proofs:
 mutant_proof_cases:
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	$(call expect_fail,$(MUTANT_PROOF_RUN) stuck_low_30 $(RTL_FILES) > $(MUTANT_PROOF_DIR)/stuck_low_30.log 2>&1)
+	$(call expect_fail,$(MUTANT_PROOF_RUN) margin_26 $(RTL_FILES) > $(MUTANT_PROOF_DIR)/margin_26.log 2>&1)

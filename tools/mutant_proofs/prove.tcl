@@ -120,6 +120,11 @@ endmodule"
 close $handle
 set pair_file [file join $input_dir $pair_top.sv]
 
+# A SystemVerilog proof file asks for k-induction instead of eqcheck
+if {[file extension [lindex $hints_file 0]] eq ".sv"} {
+  source [file join $proof_tools induct.tcl]
+}
+
 # ----------------------------------------------------------------------------
 # Reference, mutant netlist and hints
 # ----------------------------------------------------------------------------
