@@ -26,6 +26,7 @@ R04   sign-off         0ddba62     +52.6    0       +9.3  --       0     --     
 R05   sign-off         606f40c     +67.8    0       +7.0  --       0     19,612    ``r05_signoff.rst``
 R06   sign-off         2fa47e2     +67.8    0       +7.0  --       0     19,612    ``r06_record.rst``
 R07   release 1.0      3ecce7b     +67.8    0       +7.0  --       0     19,612    ``r07_release.rst``
+R08   breakdown 1.0    f02e3e1     +67.8    0       +7.0  --       0     19,612    ``r08_breakdown.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 A commit marked ``+`` is that commit with the then-uncommitted bitmap and
