@@ -42,11 +42,12 @@ set_tie_cells -low $tie_low_cell -high $tie_high_cell -per_port
 read_rtl -top $design_top {*}$rtl_files
 set_reset_inputs {rst_n ring_rst_n}
 
-# Registers pair by name with the RTL and none is merged or inverted, so the
-# sign-off checks of the netlist against the RTL can follow every one.
-set_register_policy keep
+# No register is merged or dropped while something reads it, so the sign-off
+# checks of the netlist against the RTL can follow every one. A register may
+# store the complement, because the scan flop has only an inverted output and
+# an inverter behind it would serve no function.
+set_register_policy free
 set_keep_registers
-set_design_rules -same_polarity
 
 # The layout stages' constraints, with the scan enable free (settings.tcl)
 read_sdc -read_dir /opt/signoff $sdc_func
