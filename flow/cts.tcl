@@ -216,7 +216,9 @@ report_clock_latency
 
 repair_design
 repair_timing -setup -setup_margin 10
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold  -hold_margin 10 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 

@@ -117,7 +117,9 @@ if {$before > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent 40
+  set_dont_use [get_lib_cells $hold_delay_cells]
   detailed_placement
   check_placement
 

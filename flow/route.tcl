@@ -63,7 +63,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold  -hold_margin 5 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -93,6 +93,11 @@ foreach corner {SS TT FF} {
 # DFFHQx4 has no scan twin and no scan flop has an asynchronous reset
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
+# Hold repair alone may take the kit's delay cells, which the bar on *xp*
+# cells shuts out. One of them stands for two to four buffers on a port,
+# scan-in or SRAM-pin path.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set site_name        asap7sc7p5t
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tie_high_cell    {TIEHIx1_ASAP7_75t_R H}
