@@ -27,7 +27,15 @@ R05   sign-off         606f40c     +67.8    0       +7.0  --       0     19,612 
 R06   sign-off         2fa47e2     +67.8    0       +7.0  --       0     19,612    ``r06_record.rst``
 R07   release 1.0      3ecce7b     +67.8    0       +7.0  --       0     19,612    ``r07_release.rst``
 R08   breakdown 1.0    f02e3e1     +67.8    0       +7.0  --       0     19,612    ``r08_breakdown.rst``
+R09   final (att. 1)   see record  +62.4    0       +9.5  --       --    19,360    ``r09_recovery.rst``
+R09   sign-off slack   0498fe9     +130.6   0       +8.9  --       --    19,224    ``r09_recovery.rst``
+R09   final (att. 3)   see record  +117.0   0       +6.7  --       --    19,203    ``r09_recovery.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
+
+R09's attempts 1 and 3 were built from the working tree: attempt 1 is
+commit 0498fe9 with the earlier register policy of synthesis, and attempt
+3 is 0498fe9 with a hold margin of 5 ps at the clock tree stage. Their
+slacks are the final stage's own.
 
 A commit marked ``+`` is that commit with the then-uncommitted bitmap and
 scanner RTL of commit 3c9480c, which was written alongside.

@@ -32,11 +32,24 @@ The RTL is frozen at commit a5aa765, with the outline fixed (die 243.00 x
 goal. The hand-off views and their checks are listed in
 `doc/integration.rst`.
 
+Work toward release 1.1 is under way on main and is not signed off. The
+flow now lets synthesis store a register's complement and lets hold repair
+use the kit's delay cells. From commit 0498fe9 the block places 58,118
+instances without fill, against 62,173 in release 1.0 and the target of
+52,800, and the sign-off command's slack and electrical checks alone pass
+on that layout, with setup at SS of +130.6 ps and hold of +8.9 ps (run
+R09). No whole sign-off run has been made of it, so every figure in the
+table below is still release 1.0's. The abstract written after release 1.0
+has its obstructions cut around the pins and the M7 supply stripes opened
+to the south edge (`make check_abstract`), and `make check_views` now also
+reads back the GDS, the DEF and the netlist with supplies.
+
 Open, and not part of the verdict: the mutants check draws three survivors
 (26, 28 and 30), which pass its bars. Survivor 30 is proved equivalent to
 the RTL by induction (`make mutant_proofs`). The proofs of 26 and 28 are
 undecided within their budget, so those two stay argued by reading only
-(`tb/README.rst`). The hold margin at the fast corner is small (+7.0 ps).
+(`tb/README.rst`, which states the invariant that their argument rests
+on). The hold margin at the fast corner is small (+7.0 ps).
 
 ## Targets and results
 
@@ -67,7 +80,7 @@ derate.
 | Intake | at least 4.0 writes a cycle | 4.0 | testbench workload, R07 |
 | Race check | one cycle | one cycle (check cycle of the notice pipeline) | specification 3.5, testbench |
 | Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R07 |
-| Placed instances | about 48,000 (plan corrected to about 60,000) | 62,173 without fill | R05 |
+| Placed instances | about 48,000 (plan corrected to about 60,000); 52,800 for release 1.1 | 62,173 without fill (58,118 on main's flow, not signed off) | R07, R09 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage, R07 |
 | Mutants | sign-off bars | passed, 3 survivors (1 proved equivalent, 2 undecided) | sign-off mutants, R07, `tb/README.rst` |
 
@@ -109,6 +122,7 @@ signed off.
     make place           # RTL to placed design in build/conilon_dbt
     make views           # routed layout, GDS, LEF, Liberty, netlist, SPEF, mode SDC
     make check_views     # reads every view back in fresh sessions
+    make check_abstract  # places the abstract in a trial top with chip stripes
     make picture         # picture of the routed block
     make signoff         # everything above, the project's checks and signoff
                          # (SIGNOFF_ARGS=--record or --release passes options)
