@@ -33,7 +33,9 @@ R09   final (att. 3)   see record  +117.0   0       +6.7  --       --    19,203 
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
-commit 0498fe9 with the earlier register policy of synthesis, and attempt
+commit 0498fe9 with synthesis under the register policy keep (no
+same-polarity rule, which left the netlist's 9,973 inverters as in release
+1.0), and attempt
 3 is 0498fe9 with a hold margin of 5 ps at the clock tree stage. Their
 slacks are the final stage's own.
 

@@ -18,7 +18,8 @@ reached sign-off as a whole run.
 ==========
 
 Attempt 1 frees the kit's delay cells (``HB1xp67`` to ``HB4xp67``) for hold
-repair alone. The platform's bar on ``*xp*`` cells had left only ``BUFx2``
+repair alone. Its synthesis kept the register policy keep without the
+same-polarity rule, which gave the same 9,973 inverters as release 1.0. The platform's bar on ``*xp*`` cells had left only ``BUFx2``
 and ``BUFx4``, so an input port with a hold miss got a chain of two to five
 of them. The hold buffers fell from 7,529 to 5,562, and the layout holds 5,622
 delay cells. A path of the 1.0 layout shows the
