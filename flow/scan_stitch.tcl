@@ -185,13 +185,44 @@ puts "Synchronizer first stages: [llength $first_stages]"
 # Chain order
 # ----------------------------------------------------------------------------
 
+# Flops behind one clock gate follow each other, so that a scan link
+# crosses between gated branches only once a group and needs no hold buffer
+# for their skew. Flops of the ungated clock each form a group of their own.
+proc gate_order {entries direction} {
+  set groups {}
+  foreach entry $entries {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    if {[llength [$net getITerms]] <= 64} {
+      set key [$net getName]
+    } else {
+      set key [[lindex $entry 0] getName]
+    }
+    if {![info exists members($key)]} {
+      lappend groups $key
+      set members($key) {}
+      set sum($key) 0
+    }
+    lappend members($key) $entry
+    incr sum($key) [lindex $entry 1]
+  }
+  set order {}
+  foreach key $groups {
+    lappend order [list $key [expr {$sum($key) / [llength $members($key)]}]]
+  }
+  set result {}
+  foreach group [lsort -integer -$direction -index 1 $order] {
+    set result [concat $result [lsort -integer -$direction -index 1 $members([lindex $group 0])]]
+  }
+  return $result
+}
+
 # A band runs west along its lower half and back east along its upper half,
 # so both of its ends lie near the scan ports on the east edge.
 proc serpentine {entries} {
   set entries [lsort -integer -index 2 [lsort -integer -index 1 $entries]]
   set half [expr {[llength $entries] / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $entries 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -increasing -index 1 [lrange $entries $half end]]
+  set lower [gate_order [lrange $entries 0 [expr {$half - 1}]] decreasing]
+  set upper [gate_order [lrange $entries $half end] increasing]
   return [lmap entry [concat $lower $upper] {lindex $entry 0}]
 }
 
