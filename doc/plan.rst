@@ -372,7 +372,10 @@ Every flop is a scan flop (``SDFHx*``, which has only an inverted output,
 so chains invert), swapped in after the floorplan and stitched by location
 after the first global placement. There are 16 chains: chains 0 to 14 hold
 the ``clk`` flops and chain 15 the ``ring_clk`` flops, so no chain crosses a
-clock. No chain ends on a synchronizer's first stage.
+clock. No chain ends on a synchronizer's first stage. Within each band of
+a chain, the flops behind one clock gate follow each other, so that few
+scan links cross between gated branches, whose skew would need a hold
+buffer on the link.
 
 6.3 Power grid
 --------------

@@ -30,6 +30,7 @@ R08   breakdown 1.0    f02e3e1     +67.8    0       +7.0  --       0     19,612 
 R09   final (att. 1)   see record  +62.4    0       +9.5  --       --    19,360    ``r09_recovery.rst``
 R09   sign-off slack   0498fe9     +130.6   0       +8.9  --       --    19,224    ``r09_recovery.rst``
 R09   final (att. 3)   see record  +117.0   0       +6.7  --       --    19,203    ``r09_recovery.rst``
+R09   final (att. 4)   f27dbdf     +114.5   0       +9.1  --       --    19,183    ``r09_recovery.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is

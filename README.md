@@ -33,12 +33,13 @@ goal. The hand-off views and their checks are listed in
 `doc/integration.rst`.
 
 Work toward release 1.1 is under way on main and is not signed off. The
-flow now lets synthesis store a register's complement and lets hold repair
-use the kit's delay cells. From commit 0498fe9 the block places 58,118
-instances without fill, against 62,173 in release 1.0 and the target of
-52,800, and the sign-off command's slack and electrical checks alone pass
-on that layout, with setup at SS of +130.6 ps and hold of +8.9 ps (run
-R09). No whole sign-off run has been made of it, so every figure in the
+flow now lets synthesis store a register's complement, lets hold repair
+use the kit's delay cells, and orders each scan chain by clock gate. From
+commit f27dbdf the block places 57,532 instances without fill, against
+62,173 in release 1.0 and the target of 52,800 (run R09). On commit
+0498fe9's layout, without the chain order, the sign-off command's slack
+and electrical checks alone passed, with setup at SS of +130.6 ps and
+hold of +8.9 ps. No whole sign-off run has been made of it, so every figure in the
 table below is still release 1.0's. The abstract written after release 1.0
 has its obstructions cut around the pins and the M7 supply stripes opened
 to the south edge (`make check_abstract`), and `make check_views` now also
@@ -80,7 +81,7 @@ derate.
 | Intake | at least 4.0 writes a cycle | 4.0 | testbench workload, R07 |
 | Race check | one cycle | one cycle (check cycle of the notice pipeline) | specification 3.5, testbench |
 | Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R07 |
-| Placed instances | about 48,000 (plan corrected to about 60,000); 52,800 for release 1.1 | 62,173 without fill (58,118 on main's flow, not signed off) | R07, R09 |
+| Placed instances | about 48,000 (plan corrected to about 60,000); 52,800 for release 1.1 | 62,173 without fill (57,532 on main's flow, not signed off) | R07, R09 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage, R07 |
 | Mutants | sign-off bars | passed, 3 survivors (1 proved equivalent, 2 undecided) | sign-off mutants, R07, `tb/README.rst` |
 
