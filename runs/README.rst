@@ -31,6 +31,7 @@ R09   final (att. 1)   see record  +62.4    0       +9.5  --       --    19,360 
 R09   sign-off slack   0498fe9     +130.6   0       +8.9  --       --    19,224    ``r09_recovery.rst``
 R09   final (att. 3)   see record  +117.0   0       +6.7  --       --    19,203    ``r09_recovery.rst``
 R09   final (att. 4)   f27dbdf     +114.5   0       +9.1  --       --    19,183    ``r09_recovery.rst``
+R09   sign-off slack   f27dbdf     +126.2   0       +8.2  --       --    19,183    ``r09_recovery.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is

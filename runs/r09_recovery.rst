@@ -64,7 +64,11 @@ Each half band of a chain now takes the flops of one clock gate in a row,
 groups in the order of their mean position. The scan-in hold buffers fell
 from 1,842 to 556, while the clock tree gained 320 buffers and the repair
 cells 970, so the total fell by 586. The shift simulation of the final
-netlist passed on all 16 chains (``make scan_shift``).
+netlist passed on all 16 chains (``make scan_shift``), and the sign-off
+command's slack check alone passed on this layout::
+
+    PASS  slack        36 of 36 items passed, 681 s
+    figures: period_ns=1.176 setup_slack_ns=0.12622 hold_slack_ns=0.008199
 
 The probe synthesized attempt 2 without keeping every register. It gave
 7,810 inverters at flop outputs after synthesis, against 8,738 for attempt

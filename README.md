@@ -36,10 +36,10 @@ Work toward release 1.1 is under way on main and is not signed off. The
 flow now lets synthesis store a register's complement, lets hold repair
 use the kit's delay cells, and orders each scan chain by clock gate. From
 commit f27dbdf the block places 57,532 instances without fill, against
-62,173 in release 1.0 and the target of 52,800 (run R09). On commit
-0498fe9's layout, without the chain order, the sign-off command's slack
-and electrical checks alone passed, with setup at SS of +130.6 ps and
-hold of +8.9 ps. No whole sign-off run has been made of it, so every figure in the
+62,173 in release 1.0 and the target of 52,800 (run R09). On that layout
+the sign-off command's slack check alone passed, with setup at SS of
++126.2 ps and hold of +8.2 ps, and on commit 0498fe9's layout the slack
+and electrical checks passed. No whole sign-off run has been made of it, so every figure in the
 table below is still release 1.0's. The abstract written after release 1.0
 has its obstructions cut around the pins and the M7 supply stripes opened
 to the south edge (`make check_abstract`), and `make check_views` now also
