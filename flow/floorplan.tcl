@@ -137,23 +137,110 @@ foreach entry $srams {
 # Taps and channel rows
 # ------------------------------------------------------------------------------
 
-# A row under 14 um beside a macro is dropped with no tap, so the 2 um halo
-# leaves 15 um rows in a 19 um channel.
+# The 2 um halo leaves 15 um rows in a 19 um channel
 set halo 2.0
-tapcell \
-  -distance       25 \
-  -tapcell_master $tap_cell \
-  -endcap_master  $tap_cell \
-  -halo_width_x   $halo \
-  -halo_width_y   $halo
+cut_rows \
+  -halo_width_x $halo \
+  -halo_width_y $halo
 
-set tap_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tap_cell} {
-    set box [$inst getBBox]
-    lappend tap_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+# Abutting rows share a well, so taps in every other row reach both wells of
+# the rows between them. Each even row, and the top one, gets taps at most
+# 2 x 25 um apart, centred in every row piece. A piece of an odd row that its
+# neighbours leave more than 25 um from a tap in either well gets its own.
+# The kit allows 30 um from a cell to a tap. A piece within reach of its
+# west end, such as a channel row, has its tap there, clear of the channel
+# blockage below.
+set tap_reach  25.0
+set tap_master [$db findMaster $tap_cell]
+set tap_width  [um [$tap_master getWidth]]
+
+set levels {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend levels [$box yMin] [list [um [$box xMin]] [um [$box xMax]] $row]
+}
+set level_keys [lsort -integer [dict keys $levels]]
+set top_level  [expr {[llength $level_keys] - 1}]
+
+set tap_count 0
+proc place_tap {row x} {
+  global block tap_master tap_width tap_count
+  set box    [$row getBBox]
+  set pitch  [[$row getSite] getWidth]
+  set x0     [$box xMin]
+  set dbu    [$block getDbUnitsPerMicron]
+  set limit  [expr {[$box xMax] - round($tap_width * $dbu)}]
+  set site_x [expr {$x0 + round(($x * $dbu - $x0) / double($pitch)) * $pitch}]
+  set site_x [expr {max($x0, min($limit, $site_x))}]
+  set inst [odb::dbInst_create $block $tap_master TAP_$tap_count]
+  incr tap_count
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x [$box yMin]
+  $inst setPlacementStatus LOCKED
+  return [expr {$site_x / double($dbu) + $tap_width / 2}]
+}
+
+set taps_at {}
+for {set level 0} {$level <= $top_level} {incr level} {
+  dict set taps_at $level {}
+  if {$level % 2 && $level != $top_level} {
+    continue
+  }
+  foreach piece [dict get $levels [lindex $level_keys $level]] {
+    lassign $piece x0 x1 row
+    if {$x1 - $x0 <= $tap_reach} {
+      dict lappend taps_at $level [place_tap $row $x0]
+      continue
+    }
+    set count [expr {int(ceil(($x1 - $x0) / (2 * $tap_reach)))}]
+    set step  [expr {($x1 - $x0) / $count}]
+    for {set i 0} {$i < $count} {incr i} {
+      dict lappend taps_at $level [place_tap $row [expr {$x0 + ($i + 0.5) * $step}]]
+    }
   }
 }
+
+# Stretches of a row piece farther than the reach from every tap given
+proc uncovered {x0 x1 taps} {
+  global tap_reach
+  set gaps {}
+  set from $x0
+  foreach tap [lsort -real $taps] {
+    set to [expr {min($x1, $tap - $tap_reach)}]
+    if {$to > $from} {
+      lappend gaps [list $from $to]
+    }
+    set from [expr {max($from, $tap + $tap_reach)}]
+  }
+  if {$from < $x1} {
+    lappend gaps [list $from $x1]
+  }
+  return $gaps
+}
+
+for {set level 1} {$level < $top_level} {incr level 2} {
+  set below [dict get $taps_at [expr {$level - 1}]]
+  set above [dict get $taps_at [expr {$level + 1}]]
+  foreach piece [dict get $levels [lindex $level_keys $level]] {
+    lassign $piece x0 x1 row
+    set own {}
+    foreach neighbours [list $below $above] {
+      foreach gap [uncovered $x0 $x1 [concat $neighbours $own]] {
+        lassign $gap from to
+        if {$x1 - $x0 <= $tap_reach} {
+          lappend own [place_tap $row $x0]
+          continue
+        }
+        while {$from < $to} {
+          set tap [place_tap $row [expr {min($from + $tap_reach, $to)}]]
+          lappend own $tap
+          set from [expr {$tap + $tap_reach}]
+        }
+      }
+    }
+  }
+}
+puts [format "Taps              %d in %d row levels" $tap_count [llength $level_keys]]
 
 set min_row_width 14.0
 set channel_rows {}
@@ -174,21 +261,11 @@ foreach span $channels {
     set narrowest [expr {min($narrowest, $x1 - $x0)}]
     set row_left  [expr {max($row_left, $x0)}]
     set row_right [expr {min($row_right, $x1)}]
-    set taps 0
-    foreach tap $tap_boxes {
-      lassign $tap tap_x0 tap_y0 tap_x1
-      if {$tap_y0 == [$box yMin] && $tap_x0 >= [$box xMin] && $tap_x1 <= [$box xMax]} {
-        incr taps
-      }
-    }
-    if {$taps == 0} {
-      error "channel row [$row getName] at x [format %.2f $x0] has no tap"
-    }
   }
   if {$rows == 0 || $narrowest < $min_row_width} {
     error [format "channel %.2f-%.2f: %d rows, narrowest %.2f um (least %.1f)" $left $right $rows $narrowest $min_row_width]
   }
-  puts [format "Channel %8.3f-%8.3f  %3d rows of %.2f um, each with taps" $left $right $rows $narrowest]
+  puts [format "Channel %8.3f-%8.3f  %3d rows of %.2f um" $left $right $rows $narrowest]
   lappend channel_rows [list $row_left $row_right]
 }
 
@@ -198,13 +275,12 @@ foreach span $channels {
 
 # The global placer may fill each channel to half, which keeps the other half
 # for the bank datapaths' growth and the hold buffers at the SRAM pins. The
-# blockage stops short of the endcaps, since the legality check counts a fixed
-# cell under any blockage as a fault.
-set endcap_width [um [[$db findMaster $tap_cell] getWidth]]
+# blockage stops short of the taps at the rows' west ends, since the legality
+# check counts a fixed cell under any blockage as a fault.
 foreach span $channel_rows {
   lassign $span left right
-  set x0 [expr {$left + $endcap_width}]
-  set x1 [expr {$right - $endcap_width}]
+  set x0 [expr {$left + $tap_width}]
+  set x1 [expr {$right - $tap_width}]
   create_blockage -region [list $x0 $row_y0 $x1 $core_y1] -max_density 50
 }
 

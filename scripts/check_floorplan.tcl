@@ -230,16 +230,10 @@ check "macro orientation" {
 }
 
 # ------------------------------------------------------------------------------
-# Keep-outs, channel rows and taps
+# Keep-outs and channel rows
 # ------------------------------------------------------------------------------
 
-set tap_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tap_cell} {
-    set box [$inst getBBox]
-    lappend tap_boxes [list [$box xMin] [$box yMin] [$box xMax]]
-  }
-}
+# The tap rule is judged by sign-off, from the placed layout onwards
 
 check "halos" {
   set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
@@ -277,16 +271,6 @@ check "channel rows" {
       }
       incr rows
       set narrowest [expr {min($narrowest, [um [$rbox dx]])}]
-      set taps 0
-      foreach tap $tap_boxes {
-        lassign $tap x0 y0 x1
-        if {$y0 == [$rbox yMin] && $x0 >= [$rbox xMin] && $x1 <= [$rbox xMax]} {
-          incr taps
-        }
-      }
-      if {$taps == 0} {
-        lappend faults "row [$row getName] has no tap"
-      }
     }
     if {$rows == 0} {
       lappend faults "no rows between banks [lindex $west 0] and [lindex $east 0]"
@@ -296,7 +280,7 @@ check "channel rows" {
     lappend summary [format "%d-%d: %d rows of %.2f um" [lindex $west 0] [lindex $east 0] $rows $narrowest]
   }
   result "channel rows" [expr {[llength $faults] == 0 && [llength $summary] == 4}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[join $summary {, }], each row tapped"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[join $summary {, }]"}]
 }
 
 # ------------------------------------------------------------------------------
