@@ -36,6 +36,49 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 buffer_ports -buffer_cell $port_buffer_cell
 
+# An input's budget starts at the mean clock arrival, so a register clocked
+# later behind a gate needs hold delay on its port path at FF. Where an input
+# buffer drives register data pins alone, the largest delay cell takes its
+# place and gives about 20 ps of that, where a chain of hold buffers would
+# otherwise follow. It is kept as placed, since sizing would trade it back.
+# Inputs with a wider load, such as the scan enable, keep the plain buffer.
+set delay_master [[ord::get_db] findMaster $input_buffer_cell]
+set delay_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] ne $port_buffer_cell} {
+      continue
+    }
+    set loads 0
+    set data_only 1
+    foreach output [$buffer getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getInst] eq $buffer} {
+          continue
+        }
+        incr loads
+        if {[[$load getMTerm] getName] ni {D SI} || ![[[$load getInst] getMaster] isSequential]} {
+          set data_only 0
+        }
+      }
+    }
+    if {$data_only && $loads > 0 && $loads <= 4} {
+      $buffer swapMaster $delay_master
+      $buffer setDoNotTouch 1
+      incr delay_ports
+    }
+  }
+}
+puts "Input buffers swapped for $input_buffer_cell: $delay_ports"
+
 # Timing repair may otherwise move loads from a port buffer onto the port
 # itself, which leaves a port that meets logic with no buffer. The nets
 # between the ports and their buffers are fixed from here on.

@@ -103,6 +103,7 @@ set tap_cell         TAPCELL_ASAP7_75t_R
 set tie_high_cell    {TIEHIx1_ASAP7_75t_R H}
 set tie_low_cell     {TIELOx1_ASAP7_75t_R L}
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set input_buffer_cell HB4xp67_ASAP7_75t_R
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set fill_cells [list]
 foreach {vt tag} $vt_tags {
