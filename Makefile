@@ -148,13 +148,15 @@ $(FINAL_SDC): $(FINAL)_%.sdc: $(FINAL).odb $(FINAL_SPEF)
 # constraints and one corner's parasitics, the netlist and then the DEF over
 # the cell abstracts, the netlist with supplies, and the GDS. A case that
 # fails, or leaves no result in the report, fails the target. FUNC_SDC,
-# SHIFT_SDC, DEF_VIEW, PG_NETLIST and GDS_VIEW can name other files, to see
-# the check fail on them (check_views_cases).
+# SHIFT_SDC, DEF_VIEW, PG_NETLIST and GDS_VIEW can name other files, and
+# SPEF_VIEW a SPEF for every corner, to see the check fail on them
+# (check_views_cases).
 FUNC_SDC     ?= $(FINAL)_func.sdc
 SHIFT_SDC    ?= $(FINAL)_shift.sdc
 DEF_VIEW     ?= $(FINAL).def
 PG_NETLIST   ?= $(FINAL).pg.v
 GDS_VIEW     ?= $(FINAL).gds
+SPEF_VIEW    ?=
 VIEW_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEW_CASES   := $(addprefix abstract/,slow fast typ) \
                 $(foreach mode,func shift,$(addprefix netlist/$(mode)/,slow fast typ)) \
@@ -174,7 +176,8 @@ check_views: scripts/read_views.tcl scripts/read_gds.py $(FINAL).lef $(FINAL).v 
 	      --report $(VIEWS_REPORT).tmp > $$log 2>&1 || status=1; \
 	  else \
 	    VIEW_CASE=$$case VIEW_STEM=$(FINAL) VIEW_REPORT=$(VIEWS_REPORT).tmp FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    DEF_VIEW=$(DEF_VIEW) PG_NETLIST=$(PG_NETLIST) $(call LAYOUT_RUN,scripts/read_views.tcl) > $$log 2>&1 || status=1; \
+	    DEF_VIEW=$(DEF_VIEW) PG_NETLIST=$(PG_NETLIST) SPEF_VIEW=$(SPEF_VIEW) \
+	    $(call LAYOUT_RUN,scripts/read_views.tcl) > $$log 2>&1 || status=1; \
 	  fi; \
 	  grep -q "^read_views $$case: " $(VIEWS_REPORT).tmp || { status=1; \
 	    echo "read_views $$case: FAIL (no result, see $$log)" >> $(VIEWS_REPORT).tmp; }; \
@@ -186,8 +189,8 @@ check_views: scripts/read_views.tcl scripts/read_gds.py $(FINAL).lef $(FINAL).v 
 
 # Each read-back must fail on a copy of its view with one fault, made here:
 # the DEF without one logic instance, the netlist with supplies with one SRAM
-# VDD pin left open, and the GDS with one SRAM placed as a cell of another
-# name. The copies are read in a check_views of their own, held off the
+# VDD pin left open, the GDS with one SRAM placed as a cell of another name,
+# and the fast SPEF without the parasitics of one loaded net. The copies are read in a check_views of their own, held off the
 # final database, and the named check must fail in its report.
 VIEW_FAULTS := $(OUT)/view_faults
 
@@ -198,13 +201,14 @@ status=0; $(MAKE) check_views OUT=$(OUT) THREADS=$(THREADS) -o $(FINAL).odb VIEW
 test $$status -ne 0 && grep "^FAIL  $(4) " $(VIEW_FAULTS)/$(1).txt
 endef
 
-check_views_cases: scripts/make_view_faults.py $(FINAL).def $(FINAL).pg.v $(FINAL).gds
+check_views_cases: scripts/make_view_faults.py $(FINAL).def $(FINAL).pg.v $(FINAL).gds $(FINAL)_fast.spef
 	@mkdir -p $(VIEW_FAULTS)
 	$(VIEW_PYTHON) scripts/make_view_faults.py --def $(FINAL).def --pg-netlist $(FINAL).pg.v --gds $(FINAL).gds \
-	  --sram fakeram_256x128 --out $(VIEW_FAULTS)
+	  --spef $(FINAL)_fast.spef --sram fakeram_256x128 --out $(VIEW_FAULTS)
 	$(call view_fault,def,def/netlist def/layout,DEF_VIEW=$(VIEW_FAULTS)/missing_instance.def,instances)
 	$(call view_fault,pg_netlist,pg_netlist,PG_NETLIST=$(VIEW_FAULTS)/open_sram_vdd.pg.v,supply pins)
 	$(call view_fault,gds,gds,GDS_VIEW=$(VIEW_FAULTS)/renamed_sram.gds,sram instances)
+	$(call view_fault,spef,netlist/func/fast,SPEF_VIEW=$(VIEW_FAULTS)/missing_net_fast.spef,parasitics/fast)
 
 # Picture of the routed block for the README: cells, SRAMs, the supply grid
 # from M3 up and the clock tree, with signal wiring hidden

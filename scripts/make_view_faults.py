@@ -79,11 +79,30 @@ def rename_sram(source, target, sram):
     raise ValueError(f"{source}: no instance of {sram}")
 
 
+def drop_parasitics(source, target):
+    """Copy of a SPEF without the parasitics of its first net with a load."""
+    lines = open(source).read().split("\n")
+    start = None
+    for at, line in enumerate(lines):
+        if line.startswith("*D_NET "):
+            start = at
+        elif line.startswith("*END") and start is not None:
+            pins = [row for row in lines[start:at] if row.startswith(("*I ", "*P "))]
+            if len(pins) >= 2:
+                net = lines[start].split()[1]
+                with open(target, "w") as handle:
+                    handle.write("\n".join(lines[:start] + lines[at + 1:]))
+                return f"{target}: parasitics of net {net} ({len(pins)} pins) removed"
+            start = None
+    raise ValueError(f"{source}: no net with a driver and a load")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes faulty copies of the DEF, netlist with supplies and GDS.")
+    parser = argparse.ArgumentParser(description="Writes faulty copies of the DEF, netlist with supplies, GDS and SPEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pg-netlist", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--spef", required=True)
     parser.add_argument("--sram", required=True, help="SRAM master")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -93,6 +112,7 @@ def main():
         print(drop_instance(args.def_file, os.path.join(args.out, "missing_instance.def"), args.sram))
         print(open_supply(args.pg_netlist, os.path.join(args.out, "open_sram_vdd.pg.v"), args.sram))
         print(rename_sram(args.gds, os.path.join(args.out, "renamed_sram.gds"), args.sram))
+        print(drop_parasitics(args.spef, os.path.join(args.out, "missing_net_fast.spef")))
     except (OSError, ValueError, StopIteration, RuntimeError) as error:
         print(f"make_view_faults: {error}")
         return 1

@@ -408,17 +408,54 @@ check "case analysis/$mode" {
   result "case analysis/$mode" [expr {$held eq [dict get $scan_hold $mode]}] "scan_en held at $held"
 }
 
-need "parasitics/$corner" {
-  read_spef ${stem}_$corner.spef
+set spef ${stem}_$corner.spef
+if {[info exists ::env(SPEF_VIEW)] && $::env(SPEF_VIEW) ne ""} {
+  set spef $::env(SPEF_VIEW)
 }
+need "parasitics/$corner" {
+  read_spef $spef
+}
+# A driver whose net has no load, such as a full adder's unused carry
+# output, has no wire to extract and is only counted.
 check "parasitics/$corner" {
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> missing] ||
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed] ||
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "unparsed report: $text"
   }
+  set missing 0
+  set unloaded 0
+  set section none
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> part]} {
+      set section [expr {$part eq "" ? "missing" : "partial"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "missing" || $name eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "unparsed driver: $name"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter direction==input]] +
+                                      [llength [get_ports -quiet -of_objects $net -filter direction==output]]}]
+    if {$loads == 0} {
+      incr unloaded
+    } else {
+      incr missing
+    }
+  }
+  if {$missing + $unloaded != $listed} {
+    error "unparsed report: $listed drivers listed, $missing with loads and $unloaded without"
+  }
   result "parasitics/$corner" [expr {$missing == 0 && $partial == 0}] \
-    "[file tail ${stem}_$corner.spef]: $missing drivers without parasitics, $partial in part"
+    "[file tail $spef]: $missing loaded drivers without parasitics, $partial in part, $unloaded drivers with no load"
 }
 
 # check_setup prints a count for each kind of gap and nothing when there is none
