@@ -15,6 +15,8 @@ module ICGx1_ASAP7_75t_R (
     if (!CLK)
       enable_latch = ENA || SE;
 
-  assign GCLK = CLK && enable_latch;
+  // Written with a bitwise and, because formalff -declockgate does not
+  // take a logical and as a clock gate
+  assign GCLK = CLK & enable_latch;
 
 endmodule

@@ -10,17 +10,26 @@ set checker_params [lmap setting [lrange $hints_file 1 end] {
   lassign [split $setting =] key value
   string cat .$key ($value)
 }]
-set induction_depth 10
 
 # ----------------------------------------------------------------------------
 # Flat copies
 # ----------------------------------------------------------------------------
 
 # Every register becomes a port, so that the miter can couple and compare
-# the two copies register by register
+# the two copies register by register.
+#
+# Each clock gate becomes the clock enable of its registers, so that the
+# proof runs on the one clock. The checks stop the copy if a register is
+# left on another clock or a gate latch drives anything but its gate.
 set icg_model [file join $proof_tools icg_model.sv]
+
+# The scanner reads the summary only through its search vector, which is
+# cut like a register. Copy b then reads the vector of copy a, and the
+# miter proves the two vectors equal in every cycle.
+set cut_wires {u_scanner.search_vector}
+
 proc flat_copy {files copy} {
-  global icg_model pair_top input_dir
+  global icg_model pair_top input_dir cut_wires
   set script [file join $input_dir $copy.ys]
   set handle [open $script w]
   puts $handle "read_slang $icg_model [join $files] --top $pair_top
@@ -28,7 +37,13 @@ hierarchy -top $pair_top
 proc
 flatten
 opt_clean
-expose -dff
+formalff -declockgate
+select -assert-none t:\$dff t:\$dffe %u %x:+\[CLK\] t:* %d w:clk %d
+select -assert-none t:\$dlatch %co2 t:\$dlatch t:\$and %u w:* %u %d
+delete t:\$dlatch %co2 t:\$dlatch t:\$and %u %i
+opt_clean
+expose -dff -cut
+expose -cut [join [lmap wire $cut_wires {string cat w:$wire}]]
 hierarchy -top $pair_top
 rename $pair_top pair_$copy
 tee -q -o [file join $input_dir $copy.ports] portlist
@@ -72,52 +87,67 @@ set watched {
 }
 set summary_port u_bitmap.summary
 
+# Each register is cut at its output, R being the register and R.i the
+# value that the logic reads. Both copies read the registers of copy a,
+# except the summary, so their common logic merges. The registers of copy b
+# are only compared with those of copy a, which is enough because equal
+# registers in every cycle mean that copy b read its own values.
+set port_names [lmap port $original_ports {lindex $port 2}]
+
 set declarations {}
 set connections {}
 set initial_rules {}
 set rules {}
+set inputs {}
 set index 0
 foreach port $original_ports {
   lassign $port direction width port_name
   set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
   if {$direction eq "input"} {
-    if {$port_name ni {clk scan_en}} {
-      lappend declarations "  input  logic $range$port_name;"
+    if {[string match *.i $port_name] && [string range $port_name 0 end-2] in $port_names} {
+      continue
     }
-    lappend connections [list $port_name [expr {$port_name eq "scan_en" ? "1'b0" : $port_name}]]
+    if {$port_name eq "scan_en"} {
+      lappend connections [list $port_name 1'b0 1'b0]
+      continue
+    }
+    lappend inputs $port_name
+    lappend declarations "  input  logic $range$port_name;"
+    lappend connections [list $port_name $port_name $port_name]
     continue
   }
   set net signal_$index
   incr index
   lappend declarations "  logic $range$net\_a;" "  logic $range$net\_b;"
-  lappend connections [list $port_name $net]
-  if {[string first . $port_name] < 0} {
+  lappend connections [list $port_name $net\_a $net\_b]
+  if {"$port_name.i" ni $port_names} {
     lappend rules "      assert ($net\_a == $net\_b);"
     continue
   }
-  lappend initial_rules "      assume ($net\_a == $net\_b);"
+  set read_b [expr {$port_name eq $summary_port ? "$net\_b" : "$net\_a"}]
+  lappend connections [list $port_name.i $net\_a $read_b]
+  if {$port_name ni $cut_wires} {
+    lappend initial_rules "      assume ($net\_a == $net\_b);"
+  }
   if {$port_name ne $summary_port} {
     lappend rules "      assert ($net\_a == $net\_b);"
   }
   set register_net($port_name) $net
 }
 
-set inputs [lmap port $original_ports {
-  lassign $port direction - port_name
-  if {$direction ne "input" || $port_name in {clk scan_en}} continue
-  set port_name
-}]
-
 proc instance {module copy} {
   global connections
-  set pins [lmap pair $connections {
-    lassign $pair pin net
-    if {[string match signal_* $net]} {
-      set net $net\_$copy
-    }
-    string cat "    .\\$pin ($net)"
+  set column [expr {$copy eq "a" ? 1 : 2}]
+  set pins [lmap row $connections {
+    string cat "    .\\[lindex $row 0] ([lindex $row $column])"
   }]
   return "  $module u_$copy (\n[join $pins ,\n]\n  );"
+}
+
+foreach wire $cut_wires {
+  if {![info exists register_net($wire)]} {
+    fail "no wire $wire to cut in the flat copy"
+  }
 }
 
 set checker_pins {}
@@ -134,11 +164,6 @@ set handle [open $miter_file w]
 puts $handle "module mutant_miter ([join $inputs {, }]);
 [join $declarations \n]
 
-  logic clk = 1'b0;
-
-  always @(\$global_clock)
-    clk <= !clk;
-
 [instance pair_original a]
 
 [instance pair_mutant b]
@@ -146,7 +171,6 @@ puts $handle "module mutant_miter ([join $inputs {, }]);
   // Both copies power up alike and take one reset edge
   always @* begin
     if (\$initstate) begin
-      assume (!clk);
       assume (core_reset);
 [join $initial_rules \n]
     end else begin
@@ -165,12 +189,16 @@ close $handle
 # Proof
 # ----------------------------------------------------------------------------
 
+# The induction closes in one step. The base case runs to step 4 so that
+# it reaches step 3, where margin_26 fails.
+set induction_depth 5
+
 set sby_file [file join $work_dir induction.sby]
 set handle [open $sby_file w]
 puts $handle "\[options\]
 mode prove
 depth $induction_depth
-multiclock on
+multiclock off
 timeout $::env(PROOF_BUDGET)
 
 \[engines\]
@@ -181,7 +209,7 @@ read_rtlil original.il
 read_rtlil mutant.il
 read_verilog -formal -sv $checker_module.sv
 read_verilog -formal -sv mutant_miter.sv
-prep -top mutant_miter
+prep -flatten -top mutant_miter
 
 \[files\]
 [file join $input_dir original.il]
