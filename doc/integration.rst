@@ -151,7 +151,7 @@ Below them the grid has M6 straps (0.288 um at 5.376 um), M5 straps
 M1 and M2 rails. The grid takes 15.5% of the M6 tracks and 13.1% of the M7
 tracks.
 
-The block's static drop (0.37% on each rail in R07) is an estimate: it is
+The block's static drop (0.36% on each rail in R11) is an estimate: it is
 fed over the block's own M7 pins, with no bump map of the slice, and each
 SRAM is counted at an estimated 3 mW, because the SRAMs are abstract.
 
@@ -162,18 +162,18 @@ SRAM is counted at an estimated 3 mW, because the SRAMs are abstract.
 -------------------
 
 The clock insertion delay from each clock port to the registers, for
-balancing at the top, is given below (``check_clock``, R07). Skew is among
-the 2,508 port registers of ``clk`` and the 87 of ``ring_clk``.
+balancing at the top, is given below (``check_clock``, R11). Skew is among
+the 2,505 port registers of ``clk`` and the 87 of ``ring_clk``.
 
 ========== ========== ============== ========= ============
 Corner     Clock      Insertion (ps) Skew (ps) Slew (ps)
 ========== ========== ============== ========= ============
-SS         clk        379.0          14.4      103.8
-FF         clk        204.2          10.5      45.6
-TT         clk        267.4          10.1      65.6
-SS         ring_clk   114.4          0.7       27.9
-FF         ring_clk   61.4           0.7       16.7
-TT         ring_clk   80.6           0.7       20.1
+SS         clk        356.8          22.1      79.5
+FF         clk        200.2          14.7      59.3
+TT         clk        256.8          16.0      64.4
+SS         ring_clk   117.1          1.3       34.3
+FF         ring_clk   62.9           1.0       19.8
+TT         ring_clk   82.5           1.1       24.3
 ========== ========== ============== ========= ============
 
 6.2 Port budgets
@@ -203,8 +203,8 @@ Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
 6.3 Margins
 -----------
 
-The worst slacks at sign-off of R07 are +67.8 ps setup at SS and +7.0 ps
-hold at FF, in ``func``. The hold margin at FF is small: flat timing at the
+The worst slacks at sign-off of R11 are +144.6 ps setup at SS and +8.6 ps
+hold at FF, in ``func`` (release 1.0, R07: +67.8 ps and +7.0 ps). The hold margin at FF is small: flat timing at the
 top should be read with the block's SPEF, and a top whose clock arrives
 later at the block than the block's own tree assumes must leave that
 margin. Every path into or out of an SRAM is timed with the SRAM's
@@ -219,7 +219,7 @@ figures below are the hold arcs of the Liberty views, so they contain the
 block's own insertion delay of section 6.1. Each is the worst over the
 arcs' table points with a slew of up to 80 ps at the clock pin and at the
 input. The table is printed by ``scripts/hold_table.py`` from the Liberty
-views of the 1.0 build (commit f02e3e1)::
+views of the release 1.1 build (run R11, commit 82cc014)::
 
     python3 scripts/hold_table.py --max-slew 80 --lib SS OUT/11_final_slow.lib \
       --lib TT OUT/11_final_typ.lib --lib FF OUT/11_final_fast.lib
@@ -230,27 +230,27 @@ input of the group may change.
 ================================== ======== ======= ======= ======= ===========================
 Inputs                             Clock    SS (ps) TT (ps) FF (ps) Worst at SS
 ================================== ======== ======= ======= ======= ===========================
-ring_in_*, ring_rst_n, scan_in[15] ring_clk 78.8    62.8    49.3    ``ring_in_valid``
-notice<b>_*                        clk      285.9   212.6   172.0   ``notice4_byte_enable[72]``
-wb_ready, ack_valid                clk      268.6   198.2   155.3   ``wb_ready``
-release_req, rst_n                 clk      284.8   203.1   153.2   ``release_req``
-xbar_in_*                          clk      290.5   214.0   168.7   ``xbar_in_data[316]``
-scan_in[0] to scan_in[14]          clk      289.9   214.1   168.2   ``scan_in[0]``
+ring_in_*, ring_rst_n, scan_in[15] ring_clk 79.8    62.6    50.6    ``ring_in_data[12]``
+notice<b>_*                        clk      282.4   216.0   175.3   ``notice2_byte_enable[17]``
+wb_ready, ack_valid                clk      255.5   191.5   151.0   ``wb_ready``
+release_req, rst_n                 clk      264.1   198.4   157.5   ``release_req``
+xbar_in_*                          clk      289.2   211.3   169.1   ``xbar_in_valid``
+scan_in[0] to scan_in[14]          clk      257.0   195.8   158.8   ``scan_in[9]``
 scan_en                            none     none    none    none    no hold arc
 ================================== ======== ======= ======= ======= ===========================
 
 The scan enable has no hold arc, because the views time the functional mode
-with ``scan_en`` held low. At zero slew the figures are up to 27 ps lower.
-Those are what the read-back of the Liberty views reports as the input hold
-requirement against an ideal clock (263.9 ps at ``xbar_in_data[316]`` at
-SS, 156.7 ps at ``notice7_byte_enable[44]`` at FF).
+with ``scan_en`` held low. At zero slew the figures are about 27 ps lower.
+Those are what the read-back of the Liberty views reports as the input
+hold requirement against an ideal clock (262.1 ps at ``xbar_in_valid`` at SS,
+159.1 ps at ``notice2_byte_enable[12]`` at FF).
 
 A top that clocks its launching registers together with the block's
 registers launches one insertion delay after the edge at the block's pin.
-Every insertion delay of section 6.1 (R07) exceeds the figure of its clock
-and corner, by at least 32.2 ps for ``clk`` and 12.1 ps for ``ring_clk``,
-both at FF. A launching register of the top may therefore be clocked
-earlier than the block's registers by at most that difference plus its own
+Every insertion delay of section 6.1 exceeds the figure of its clock and
+corner, by at least 24.9 ps for ``clk`` and 12.3 ps for ``ring_clk``, both
+at FF. A launching register of the top may therefore be clocked earlier
+than the block's registers by at most that difference plus its own
 clock-to-output and wire delay, less its own hold margin.
 
 7 Resets and ring clock

@@ -275,6 +275,16 @@ flop, and the 14 um tap rule beside the SRAM row puts a tap in every row
 of each channel. The planned size is therefore corrected to about 60,000
 placed instances, counting the clock tree and hold buffers still to come.
 
+Release 1.0 placed 62,173 instances. Release 1.1 removes most of what
+served no function (runs R08 to R10). Synthesis may store a register's
+complement, which took the inverters at flop outputs from 8,520 to 6,212.
+The taps stand in every other row (section 5.5), 1,465 in place of 4,921.
+The placer no longer buffers ahead of repair, input buffers that feed
+registers alone are delay cells, and each scan chain follows the clock
+gates, which took the hold buffers from 7,529 to 2,109 and the repair
+cells from 7,597 to 5,562. Release 1.1 places 51,590 instances, within the
+planned 48,000 plus 10%.
+
 5 Floorplan
 ===========
 
@@ -310,10 +320,9 @@ shared channel: bank 0 mirrored, a channel, bank 1, then bank 2 mirrored
 abutting bank 1 on their pinless sides, and so on. The four channels hold
 the mask-bank datapaths and the hold buffers at the SRAM pins.
 
-A channel's rows must be at least 14 um wide after the macro halos, or they
-get no tap cell. With a 2 um halo on each side the channel is 19 um, which
-leaves 15 um of rows. The row is then 8 x 16.72 + 4 x 19 = 209.8 um wide.
-The floorplan script checks the row width and the taps.
+Each channel is 19 um wide, which leaves 15 um of rows inside a 2 um
+halo on each side. The row is then 8 x 16.72 + 4 x 19 = 209.8 um wide.
+The floorplan script checks the row width.
 
 5.3 Logic below the row
 -----------------------
@@ -348,6 +357,20 @@ in the routed block of run R07, an average pitch of about 0.14 um against
 track pitches of 0.048 um (M4) and 0.064 um (M6). The south and north
 edges have 577 pins over about 230 um, a pitch of about 0.4 um on M5
 (track pitch 0.048 um).
+
+5.5 Taps
+--------
+
+The kit requires every cell to lie within 30 um of a tap cell along both
+of its wells. Two abutting rows share a well, so a tap serves both wells
+of its own row and one well of each neighbour. Taps therefore stand only
+in the even rows and the top row, at most 50 um apart and centred in each
+row piece, which puts every point within 25 um of a tap in both wells. A
+piece of an odd row that its neighbours leave farther than that gets a
+tap of its own. A channel row has its tap at its west end, clear of the
+channel's placement blockage. There are no endcaps. The block has 1,465
+taps. Release 1.0 had 4,921, because the stock tap placement put taps
+50 um apart in every row and a tap cell at each end of every row piece.
 
 6 Clock tree, scan and power grid
 =================================

@@ -32,6 +32,10 @@ R09   sign-off slack   0498fe9     +130.6   0       +8.9  --       --    19,224 
 R09   final (att. 3)   see record  +117.0   0       +6.7  --       --    19,203    ``r09_recovery.rst``
 R09   final (att. 4)   f27dbdf     +114.5   0       +9.1  --       --    19,183    ``r09_recovery.rst``
 R09   sign-off slack   f27dbdf     +126.2   0       +8.2  --       --    19,183    ``r09_recovery.rst``
+R10   final (att. 5)   see record  +134.5   0       +10.8 --       --    19,259    ``r10_recovery.rst``
+R10   final (att. 6)   9019e81     +113.3   0       +9.6  --       --    19,288    ``r10_recovery.rst``
+R10   final (att. 7)   82cc014     +138.6   0       +9.1  --       --    19,132    ``r10_recovery.rst``
+R11   sign-off, record 82cc014     +144.6   0       +8.6  --       0     19,132    ``r11_record.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -39,6 +43,11 @@ commit 0498fe9 with synthesis under the register policy keep (no
 same-polarity rule, which left the netlist's 9,973 inverters as in release
 1.0), and attempt
 3 is 0498fe9 with a hold margin of 5 ps at the clock tree stage. Their
+slacks are the final stage's own.
+
+R10's attempt 5 is commit f27dbdf with the placer's own buffering left out.
+Attempts 6 and 7 were built from the working tree before their commits, and
+their flow files equal those of the commits named, comments aside. Their
 slacks are the final stage's own.
 
 A commit marked ``+`` is that commit with the then-uncommitted bitmap and

@@ -2,16 +2,16 @@ name,figure,value
 conilon_dbt,bench_drain_cycles,2053
 conilon_dbt,bench_intake_writes_per_cycle,4
 conilon_dbt,bench_release_latency_cycles,6
-conilon_dbt,cell_area_um2,8375.95
+conilon_dbt,cell_area_um2,7895.68
 conilon_dbt,core_area_um2,37294.5
 conilon_dbt,die_area_um2,39366
 conilon_dbt,excepted_endpoints,452
 conilon_dbt,exceptions,10
-conilon_dbt,hold_slack_ns,0.007035
+conilon_dbt,hold_slack_ns,0.008598
 conilon_dbt,max_delays_ns,1.176
 conilon_dbt,period_ns,1.176
-conilon_dbt,power_mw,56.1318
-conilon_dbt,setup_slack_ns,0.067797
-conilon_dbt,synth_cells,41554
+conilon_dbt,power_mw,54.8665
+conilon_dbt,setup_slack_ns,0.144575
+conilon_dbt,synth_cells,40165
 conilon_dbt,timed_endpoints,47250
-conilon_dbt,wire_length_um,769024
+conilon_dbt,wire_length_um,779958

@@ -9,84 +9,80 @@ M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 
 ![Routed layout of conilon_dbt](doc/figures/routed.png)
 
-The picture shows the routed block of release 1.0 (run R07, commit
-3ecce7b): the SRAM row in mirrored pairs along the north edge with the
+The picture shows the routed block of the 1.1 flow (run R11, commit
+82cc014): the SRAM row in mirrored pairs along the north edge with the
 mask-bank logic in the four channels, the logic below it, the supply grid
 from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
 hidden. It was drawn by `make picture` (`scripts/layout_picture.tcl`) from
-the R06 DEF, which is identical to R07's.
+the R11 DEF.
 
 ## Status
 
-Release 1.0: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
-from a clean clone of commit 3ecce7b, with the locked limits beside it
-(run R07), ended in SIGNOFF PASS: 30 checks passed with the release bars,
-including `lock`, `faults` (6 of 6 caught) and `record` (18 of 18 figures
-within bounds), and nothing was pending. The project's own checks passed
-on the same build: scan shift through all 16 chains, the four-state check
-after reset, SLVT share, grid share, the layer report, port-register skew
-and clock slew, the read-back of every view, and the floorplan check.
+Release 1.1 is in preparation on main. `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit 82cc014, with the locked limits beside it
+(run R11), ended in SIGNOFF PASS: 29 checks passed, and the 16 main
+figures were recorded in `runs/signoff.csv`. The release run with the
+release bars has not been made yet.
+
+The 1.1 flow recovers area and power that served no function in release
+1.0 (runs R08 to R10). Synthesis may store a register's complement, taps
+stand in every other row with no endcaps, the placer no longer buffers
+ahead of repair, input buffers that feed registers alone are delay cells,
+hold repair may use the kit's delay cells, and each scan chain follows the
+clock gates. The block places 51,590 instances without fill, against
+62,173 in release 1.0 and the target of 52,800. The outline, the RTL and
+the bench are unchanged.
+
+Release 1.0 stays signed off and buildable: `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 3ecce7b (run R07)
+ended in SIGNOFF PASS with 30 checks passed and nothing pending.
 
 The RTL is frozen at commit a5aa765, with the outline fixed (die 243.00 x
 162.00 um, core 236.52 x 157.68 um), which the locked limits hold as a
 goal. The hand-off views and their checks are listed in
 `doc/integration.rst`.
 
-Work toward release 1.1 is under way on main and is not signed off. The
-flow now lets synthesis store a register's complement, lets hold repair
-use the kit's delay cells, and orders each scan chain by clock gate. From
-commit f27dbdf the block places 57,532 instances without fill, against
-62,173 in release 1.0 and the target of 52,800 (run R09). On that layout
-the sign-off command's slack check alone passed, with setup at SS of
-+126.2 ps and hold of +8.2 ps, and on commit 0498fe9's layout the slack
-and electrical checks passed. No whole sign-off run has been made of it, so every figure in the
-table below is still release 1.0's. The abstract written after release 1.0
-has its obstructions cut around the pins and the M7 supply stripes opened
-to the south edge (`make check_abstract`), and `make check_views` now also
-reads back the GDS, the DEF and the netlist with supplies.
-
-Open, and not part of the verdict: the mutants check draws three survivors
-(26, 28 and 30), which pass its bars. Survivor 30 is proved equivalent to
-the RTL by induction (`make mutant_proofs`). The proofs of 26 and 28 are
-undecided within their budget, so those two stay argued by reading only
-(`tb/README.rst`, which states the invariant that their argument rests
-on). The hold margin at the fast corner is small (+7.0 ps).
+The mutants check draws three survivors (26, 28 and 30), which pass its
+bars. All three are proved equivalent to the RTL (`make mutant_proofs`,
+`tb/README.rst`), so no test at the ports can catch them. The hold margin
+at the fast corner is small (+8.6 ps).
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean clone of commit 3ecce7b (run
-R07, release 1.0), except where another run is named. Timing is with
-extracted parasitics and 5% OCV. The drain, latency and intake figures
-come from the testbench's workload run. The IR drop and every path into or
-out of an SRAM are estimates, because the SRAMs are abstract: they rest on
-an estimated 3 mW an SRAM and on a typical-only timing view with a 10%
-derate.
+The table compares release 1.0 (run R07, commit 3ecce7b) with the 1.1 flow
+(run R11, commit 82cc014), each from `make signoff` on a clean clone.
+Timing is with extracted parasitics and 5% OCV. The drain, latency and
+intake figures come from the testbench's workload run. The IR drop and
+every path into or out of an SRAM are estimates, because the SRAMs are
+abstract: they rest on an estimated 3 mW an SRAM and on a typical-only
+timing view with a 10% derate.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | met in func and shift | sign-off slack, R07 |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | sign-off slack, R07 |
-| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | sign-off slack, R07 |
-| Port-register clock skew | 58.8 ps (sign-off), 30 ps (specification) | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | sign-off clocks, R07 |
-| Clock-pin slew at TT | 60 ps | 34.1 ps | sign-off clocks, R07 |
-| Power in the workload run | none | 56.1 mW, 43.6 mW of it the SRAM estimate | sign-off power, R07 |
-| Static IR drop per rail, SRAM at 3 mW | at most 3% | 0.37% (estimate) | sign-off ir, R07 |
-| Router and DRC violations | none | 0 and 0 | sign-off routing and drc, R07 |
-| Die area (outline at RTL freeze) | at most 39,370 um2 | 39,366 um2 | sign-off goals, R07 |
-| SLVT share of instances | at most 25% | 1.7% | `check_vt_share`, R07 |
-| Shapes and vias above M7 | none | none | `check_layers`, R07 |
-| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | `check_grid_share`, R07 |
-| Release request to first writeback | at most 8 cycles | 6 cycles | testbench workload, R07 |
-| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | testbench workload, R07 |
-| Intake | at least 4.0 writes a cycle | 4.0 | testbench workload, R07 |
-| Race check | one cycle | one cycle (check cycle of the notice pipeline) | specification 3.5, testbench |
-| Start utilization, 3:2 outline | 48% | 48.6% | floorplan check, R07 |
-| Placed instances | about 48,000 (plan corrected to about 60,000); 52,800 for release 1.1 | 62,173 without fill (57,532 on main's flow, not signed off) | R07, R09 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% | sign-off coverage, R07 |
-| Mutants | sign-off bars | passed, 3 survivors (1 proved equivalent, 2 undecided) | sign-off mutants, R07, `tb/README.rst` |
+| Target | Limit | Release 1.0 (R07) | 1.1 flow (R11) | Source |
+|---|---|---|---|---|
+| Clock | 850 MHz (1.176 ns) | met in func and shift | met in func and shift | sign-off slack |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | +144.6 ps (func), +933 ps (shift) | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | +20.2 ps (SS), +8.6 ps (FF) | sign-off slack |
+| Port-register clock skew | 58.8 ps (sign-off), 30 ps (specification) | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | 21.9 ps (sign-off), 22.1 ps at SS (`check_clock`) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 34.1 ps | 31.4 ps | sign-off clocks |
+| Power in the workload run | below 56.1 mW for 1.1 | 56.1 mW, 43.6 mW of it the SRAM estimate | 54.9 mW, 43.7 mW of it the SRAM estimate | sign-off power |
+| Static IR drop per rail, SRAM at 3 mW | at most 3% | 0.37% (estimate) | 0.36% (estimate) | sign-off ir |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off routing and drc |
+| Die area (outline at RTL freeze) | at most 39,370 um2 | 39,366 um2 | 39,366 um2 | sign-off goals |
+| Placed instances without fill | 52,800 for 1.1 (48,000 planned, plus 10%) | 62,173 | 51,590 | `scripts/instance_breakdown.py` |
+| Tap cells | the kit's 30 um rule | 4,921 | 1,465 (farthest cell 24.6 um) | sign-off placement |
+| SLVT share of instances | at most 25% | 1.7% | 5.6% | `check_vt_share` |
+| Shapes and vias above M7 | none | none | none | `check_layers` |
+| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | 15.5% / 13.1% | `check_grid_share` |
+| Release request to first writeback | at most 8 cycles | 6 cycles | 6 cycles | testbench workload |
+| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | 2,053 cycles | testbench workload |
+| Intake | at least 4.0 writes a cycle | 4.0 | 4.0 | testbench workload |
+| Race check | one cycle | one cycle | one cycle | specification 3.5, testbench |
+| Start utilization, 3:2 outline | 48% | 48.6% | 48.4% | floorplan check |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | sign-off bars | passed, 3 survivors | passed, 3 survivors, all proved equivalent | sign-off mutants, `tb/README.rst` |
 
 The routed block's layer report (`check_layers`, R07) counts its shapes by
-layer. An excerpt is given below. Nothing lies above M7.
+layer. An excerpt is given below. Nothing lies above M7, in R11 as in R07.
 
 | Layer | DEF wires and vias | GDS shapes |
 |---|---|---|
@@ -128,7 +124,7 @@ signed off.
     make signoff         # everything above, the project's checks and signoff
                          # (SIGNOFF_ARGS=--record or --release passes options)
     make model           # Murphi models
-    make mutant_proofs   # equivalence proofs of the mutant survivors (fails: 2 undecided)
+    make mutant_proofs   # equivalence proofs of the three mutant survivors
 
 ## Test
 
@@ -141,6 +137,7 @@ runs the checks of every landing and prints `N passed, M failed`:
    check that fails on an unconstrained endpoint, a constraint that matches
    nothing, an illegal macro or an unconnected supply, in both modes;
 3. the equivalence of the placed netlist with the RTL;
-4. `signoff run --early` on the placed DEF;
-5. the floorplan check (utilization, outline, keep-outs, channel rows and
-   taps, pin sides and order, macro orientation, chains, routing layers).
+4. `signoff run --early` on the placed DEF, which judges the constraints
+   and the tap rule;
+5. the floorplan check (utilization, outline, keep-outs, channel rows,
+   pin sides and order, macro orientation, chains, routing layers).
