@@ -36,6 +36,7 @@ R10   final (att. 5)   see record  +134.5   0       +10.8 --       --    19,259 
 R10   final (att. 6)   9019e81     +113.3   0       +9.6  --       --    19,288    ``r10_recovery.rst``
 R10   final (att. 7)   82cc014     +138.6   0       +9.1  --       --    19,132    ``r10_recovery.rst``
 R11   sign-off, record 82cc014     +144.6   0       +8.6  --       0     19,132    ``r11_record.rst``
+R12   release 1.1      6483713     +144.6   0       +8.6  --       0     19,132    ``r12_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is

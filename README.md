@@ -9,8 +9,8 @@ M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 
 ![Routed layout of conilon_dbt](doc/figures/routed.png)
 
-The picture shows the routed block of the 1.1 flow (run R11, commit
-82cc014): the SRAM row in mirrored pairs along the north edge with the
+The picture shows the routed block of release 1.1 (run R11, commit
+82cc014, identical in R12): the SRAM row in mirrored pairs along the north edge with the
 mask-bank logic in the four channels, the logic below it, the supply grid
 from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
 hidden. It was drawn by `make picture` (`scripts/layout_picture.tcl`) from
@@ -18,11 +18,15 @@ the R11 DEF.
 
 ## Status
 
-Release 1.1 is in preparation on main. `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of commit 82cc014, with the locked limits beside it
-(run R11), ended in SIGNOFF PASS: 29 checks passed, and the 16 main
-figures were recorded in `runs/signoff.csv`. The release run with the
-release bars has not been made yet.
+Release 1.1: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
+from a clean clone of commit 6483713, with the locked limits beside it
+(run R12), ended in SIGNOFF PASS with the release bars, including `lock`,
+`faults` (6 of 6 caught) and `record` (the figures that run R11 recorded
+from commit 82cc014), and nothing was pending. The project's own checks
+passed on the same build: scan shift through all 16 chains, the
+four-state check after reset, SLVT share, grid share, the layer report,
+port-register skew and clock slew, the read-back of every view, the
+abstract trial and the floorplan check.
 
 The 1.1 flow recovers area and power that served no function in release
 1.0 (runs R08 to R10). Synthesis may store a register's complement, taps
@@ -49,15 +53,16 @@ at the fast corner is small (+8.6 ps).
 
 ## Targets and results
 
-The table compares release 1.0 (run R07, commit 3ecce7b) with the 1.1 flow
-(run R11, commit 82cc014), each from `make signoff` on a clean clone.
+The table compares release 1.0 (run R07, commit 3ecce7b) with release 1.1
+(run R11, commit 82cc014, whose layout run R12 rebuilt identically from
+commit 6483713), each from `make signoff` on a clean clone.
 Timing is with extracted parasitics and 5% OCV. The drain, latency and
 intake figures come from the testbench's workload run. The IR drop and
 every path into or out of an SRAM are estimates, because the SRAMs are
 abstract: they rest on an estimated 3 mW an SRAM and on a typical-only
 timing view with a 10% derate.
 
-| Target | Limit | Release 1.0 (R07) | 1.1 flow (R11) | Source |
+| Target | Limit | Release 1.0 (R07) | Release 1.1 (R11, R12) | Source |
 |---|---|---|---|---|
 | Clock | 850 MHz (1.176 ns) | met in func and shift | met in func and shift | sign-off slack |
 | Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | +144.6 ps (func), +933 ps (shift) | sign-off slack |
