@@ -11,6 +11,9 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) --v
 # Synthesis: tools/synth.tcl reads the RTL files given after it
 SYNTH_RUN = OUT=$(OUT) THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
+# ECO 1: the same script on the patched RTL $(1), in the ECO's build folder
+ECO_SYNTH_RUN = OUT=$(ECO_OUT) THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1)
+
 # Layout: one session per stage, $(1) is the stage script
 LAYOUT_RUN = OUT=$(OUT) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1)
 
