@@ -24,14 +24,23 @@ stripes. Each chip stripe lies exactly over one supply pin, with the pin's
 x and width, and enters the block from the south edge. The block's stripes
 stop 2.151 um inside the north and south die edges. The 2.151 um band at
 the south edge is empty on M7 under every stripe, so the chip stripe may
-cross it. The band at the north edge is not: the block routes signals on
-M7 there under 13 of the 44 stripes, so no chip stripe may pass the
-stripes' north end (y = 159.849 um).
+cross it. The band at the north edge is not empty, because the block
+routes signals on M7 there under 6 of the 44 stripes. No chip stripe may
+therefore pass the stripes' north end (y = 159.849 um).
 
-The stripes' geometry in the block's coordinates is given below (R07 DEF
-and LEF, read by script). The stripes alternate, VSS first from the west,
-with 0.192 um between the two stripes of a pair. Every stripe runs from
-y = 2.151 um to y = 159.849 um.
+The figures of sections 1, 4 and 5 are read from the views of the release
+1.1 build, whose routed DEF R12 rebuilt byte-identical to R11's, and are
+named R11's. The layout figures are printed by ``scripts/stripe_table.py``,
+which fails when the DEF holds no supply stripe or the abstract's supply
+pins differ from the DEF's::
+
+    python3 scripts/stripe_table.py --def OUT/11_final.def --lef OUT/11_final.lef \
+      --tech OUT/tech/asap7_tech_m7.lef
+
+The stripes' geometry in the block's coordinates is given below (R11 DEF
+and LEF). The stripes alternate, VSS first from the west, with 0.192 um
+between the two stripes of a pair. Every stripe runs from y = 2.151 um to
+y = 159.849 um.
 
 ====== ======= ======= ========= ====================== ======================
 Net    Stripes Width   Pitch     First stripe (x)       Last stripe (x)
@@ -117,13 +126,13 @@ It runs alone as ``make tech`` or as::
 ======
 
 Signal pins lie on the die edge, on the layers given below. The counts are
-those of the R07 DEF.
+those of the R11 DEF.
 
 ====== ======================================================= ====== ======= ========
 Edge   Ports                                                   Pins   Layer   Count
 ====== ======================================================= ====== ======= ========
-west   ``notice0_*`` to ``notice7_*``, bank 0 at the north     1,096  M4, M6  623, 473
-east   ``wb_*``, ``ack_valid``, ``release_*``, ``ring_*``,     215    M4, M6  131, 84
+west   ``notice0_*`` to ``notice7_*``, bank 0 at the north     1,096  M4, M6  622, 474
+east   ``wb_*``, ``ack_valid``, ``release_*``, ``ring_*``,     215    M4, M6  128, 87
        clocks, resets, ``scan_*``
 south  ``xbar_in_*``                                           577    M5      577
 north  ``xbar_out_*``, each bit at its ``xbar_in_*`` x         577    M5      577
@@ -132,12 +141,39 @@ north  ``xbar_out_*``, each bit at its ``xbar_in_*`` x         577    M5      57
 The through bus keeps one x per bit from the south edge to the north edge,
 so the slice's bus passes straight over the block's position.
 
+The first cell behind 1,680 of the 1,712 inputs other than the clocks is
+the kit's delay cell ``HB4xp67_ASAP7_75t_R`` instead of a buffer, since
+run R10, attempt 7. The port budgets refer to the mean clock arrival
+(section 6.2), so a register clocked later than the mean needs hold delay
+on its input path at FF. The delay cell gives that delay and took the
+place of most hold buffers on those paths. Its input pin is larger than
+that of ``BUFx2_ASAP7_75t_R``, 0.80 fF against 0.58 fF at FF (0.68 against
+0.51 fF at SS, 0.72 against 0.53 fF at TT). The other 32 inputs keep a
+buffer: ``scan_en``, both resets, the ``*_valid`` inputs, ``ack_valid``,
+``wb_ready``, ``release_req`` and the ring inputs.
+
+The pin capacitance of the inputs in the R11 Liberty views is given below
+in fF, with the median of the delay-cell inputs. Each figure holds the
+first cell's pin and the wire from the die edge to it, so it varies from
+pin to pin.
+
+====== ======================= ====== =============== ===== ========
+Corner 1,680 delay-cell inputs Median 32 other inputs clk   ring_clk
+====== ======================= ====== =============== ===== ========
+SS     0.84 to 1.80            1.12   0.75 to 1.57    3.42  2.96
+TT     0.89 to 1.85            1.16   0.78 to 1.66    3.59  3.13
+FF     0.97 to 1.93            1.24   0.82 to 1.81    3.84  3.38
+====== ======================= ====== =============== ===== ========
+
+The largest of the delay-cell inputs is ``notice3_byte_enable[27]`` and the
+largest of the other inputs is ``scan_en``, at every corner.
+
 5 Power
 =======
 
 The supply pins are the M7 stripes of the block's grid, on which the chip
 grid lands. The table gives their geometry in the block's coordinates
-(R07 DEF). Each stripe runs from y = 2.151 um to y = 159.849 um.
+(R11 DEF, section 1). Each stripe runs from y = 2.151 um to y = 159.849 um.
 
 ====== ======= ======= ========= ======================
 Net    Stripes Width   Pitch     First center (x)
@@ -175,6 +211,12 @@ SS         ring_clk   117.1          1.3       34.3
 FF         ring_clk   62.9           1.0       19.8
 TT         ring_clk   82.5           1.1       24.3
 ========== ========== ============== ========= ============
+
+The slew column is the worst slew on any pin of the clock's tree, the
+inputs of its buffers included, and for ``clk`` in R11 it lies at the
+input of a leaf buffer. The slew at the registers' clock pins is the figure
+that sign-off limits to 60 ps at TT, and for R11 it was 31.4 ps (run record
+R11).
 
 6.2 Port budgets
 ----------------
