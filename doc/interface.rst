@@ -22,6 +22,12 @@ A line is named by its bank (0 to 7) and its index (0 to 255). Its position
 is bank x 256 + index. A bank's lines therefore occupy positions 256 x bank
 to 256 x bank + 255, and a release writes lines back in increasing position.
 
+This specification describes release 1.2, which is release 1.1 with ECO 1.
+ECO 1 lets software stop the writeback of lines whose mask is empty (control
+bit 12, section 5.5). With that bit at 0, its reset value, release 1.2
+behaves exactly as release 1.1 at every port and in every cycle. In release
+1.1, bit 12 is spare and such lines are always written back.
+
 2 Ports
 =======
 
@@ -136,7 +142,10 @@ of the release when no release is running. A release then scans every
 position in increasing order, writes back each dirty line and, once the
 scan has finished, every writeback has been accepted and the outstanding
 count is zero, pulses ``release_done`` for exactly one cycle. A release
-with no dirty line still pulses ``release_done``.
+with no dirty line still pulses ``release_done``, and so does a release whose
+dirty lines are all dropped as empty (section 5.5): its done follows once
+the scan has finished and the lines issued last have left the pipeline,
+with no writeback.
 
 A request sampled while a release runs (from its edge 1 up to and including
 the edge that raises its ``release_done``) is held in a one-deep pending
@@ -163,8 +172,12 @@ and a line is written back at most once. With the queue empty, ``wb_ready``
 high, the control value received (section 8.4) and no notice to the bank of
 the first dirty line, ``wb_valid`` of the first writeback is high after
 edge 6, so the memory side samples it at edge 7 (six cycles after the
-request). A fully dirty slice with ``wb_ready`` high and no notices
-delivers its 2,048th writeback at most 2,059 cycles after edge 1.
+request). This latency holds with ``skip_empty`` at 0. With it at 1, each
+empty line ahead of the first non-empty one delays the first writeback by
+one issue cycle, so the memory side samples it 6 + E cycles after the
+request, where E is the number of leading empty lines. A fully dirty slice
+with ``wb_ready`` high and no notices delivers its 2,048th writeback at most
+2,059 cycles after edge 1.
 
 5.3 Notices that race a release
 -------------------------------
@@ -199,6 +212,31 @@ normally. A notice to the very line at which the scan waits is taken as
 that line's issue, so a stream that repeats the waiting line does not hold
 the scan.
 
+5.5 Lines with an empty mask
+----------------------------
+
+A notice whose byte enable is all zero still marks its line dirty. With
+control bit 12 (``skip_empty``) at 0, such a line is written back with an
+empty mask, as in release 1.1. With ``skip_empty`` at 1, a line that the
+scan issues and whose mask has no byte set is cleared and not written back.
+Nothing appears on the writeback port, and neither the outstanding count
+nor the ``writebacks`` counter moves. For the rules of section 5.3 the line
+counts as issued once the scan has passed it.
+
+The mask tested is the one that would otherwise be written back, so bytes
+merged into the line before its writeback make it non-empty. This covers a
+notice to the line at which the scan waits (section 5.4) and a notice to a
+dirty line ahead of the scan (section 6). A notice to the line being issued
+in the same cycle goes to the next release, as in section 6, and so does
+not make that line non-empty.
+
+A value of ``skip_empty`` written in mid-release takes effect within the
+control transfer time of section 8.4. For a line already issued when the
+new value arrives, either value may apply. After a ring reset the control
+register reads 0, so skipping stops once the next transfer has reached the
+core. After a core reset the core issues nothing until its first copy of
+the control register has arrived (section 8.4).
+
 6 Resource meetings
 ===================
 
@@ -218,6 +256,10 @@ Notices to one line in successive releases                  one writeback per re
 Release request while a release runs or one is pending      section 5.1
 Acknowledgment with nothing outstanding                     underflow flag set, count stays zero
 Acknowledgment in the cycle of a writeback's acceptance     both counted, order free
+Empty line dropped with an acknowledgment                   both counted, the limit frees two
+Empty line dropped with an acknowledgment and an issue      all three counted, the number moves by their sum
+Empty line dropped with a writeback's acceptance            both leave the queue, which can report empty at once
+Ring write of ``skip_empty`` while lines are in flight      section 5.5, free for lines already issued
 Ring write of control while the core uses the old limit     new limit used within section 8.4's time
 Ring read while the core changes status or a counter        one consistent snapshot for the whole frame
 =========================================================== ==========================================================
@@ -269,7 +311,7 @@ Registers are 32 bits wide. The register map is given below.
 ======= ============ ====== =========== =============================================
 Address Name         Access Reset       Contents
 ======= ============ ====== =========== =============================================
-0       control      RW     0           [11:0] limit, [14:12] spare, [15] clear errors
+0       control      RW     0           [11:0] limit, [12] skip_empty, [14:13] spare, [15] clear errors
 1       status       RO     0           see below
 2       releases     RO     0           releases completed, wraps
 3       writebacks   RO     0           writebacks accepted, wraps
@@ -277,8 +319,10 @@ Address Name         Access Reset       Contents
 ======= ============ ====== =========== =============================================
 
 A write to a read-only address is answered and changes nothing. Bits 31:16
-of control read 0 and ignore writes. The spare bits 14:12 read back as
-written and have no effect.
+of control read 0 and ignore writes. Bit 12 (``skip_empty``) reads back as
+written and drops the writeback of empty lines (section 5.5). The spare
+bits 14:13 read back as written and have no effect. In release 1.1, bit 12
+is spare too.
 
 ====== =================== ===========================================================
 Bits   Field               Meaning
@@ -371,6 +415,6 @@ The figures below hold with ``wb_ready`` high and acknowledgments returned.
 Figure                                Value                Condition
 ===================================== ==================== =======================
 Notices taken                         4.0 a cycle          all eight banks at peak
-Release request to first ``wb_valid`` 6 cycles             section 5.2
+Release request to first ``wb_valid`` 6 cycles             section 5.2, ``skip_empty`` at 0
 Fully dirty drain (2,048 writebacks)  at most 2,059 cycles intake idle
 ===================================== ==================== =======================

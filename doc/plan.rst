@@ -430,3 +430,74 @@ the testbench, coverage (100% of lines and branches), equivalence, netlist
 simulation, timing and the layout checks. From then on an RTL change needs
 a reason from a report, a review or a failing test, and is recorded in the
 run records.
+
+9 ECO 1: lines with an empty mask
+=================================
+
+ECO 1 makes control bit 12 ``skip_empty`` (interface specification, section
+5.5). Release 1.1's RTL, bench, model and flow are kept as they are, and the
+change is a patch (``eco/eco1/``) and a scripted ECO on release 1.1's routed
+database. Release 1.2 is release 1.1 with ECO 1.
+
+9.1 Drop point
+--------------
+
+The decision is taken behind the mask select's output register, in front of
+the queue. The select register already holds the mask that release 1.1 would
+write back, with every merged byte in it, so the test is a 128-bit zero
+reduction of that register (about four gate levels). A line is dropped when
+the select register is valid, ``skip_empty`` is 1 and the mask is zero. The
+drop gates the queue's write, which drives ``write_select``, ``entry_valid``
+and the enables of the 40 clock gates of the eight entries, so a dropped line
+loads no entry. The line's ``cur`` bit was cleared at its issue, as for any
+other line.
+
+9.2 Counting
+------------
+
+At issue, the line reserves a queue entry and adds one to the total that the
+issue limit bounds. A dropped line returns both in the cycle of the drop.
+The two counts then see these events in one cycle, and each moves by their
+exact sum, as listed below.
+
+============================ ======================== =========================
+Count                        Events of one cycle      Step
+============================ ======================== =========================
+Queue reservations           reserve, accept, drop    +1, -1, -1, any subset
+Total of the issue limit     reserve, ack, drop       +1, -1, -1, any subset
+============================ ======================== =========================
+
+A drop and an acceptance in one cycle take the queue count down by two, and
+a drop and an acknowledgment take the total down by two. A count that took
+only one of them would keep a credit, and after two such cycles at limit 2
+``issue_ok`` would stay low and the release would never end (the review's
+finding E5).
+
+9.3 Issue limit timing
+----------------------
+
+In release 1.1 the total's three compares (total + 1, total and total - 1
+against the limit) start from flops and the late reserve only selects among
+them. ECO 1 adds a fourth compare, total - 2. The early decrement (the
+counted acknowledgment plus the drop, 0 to 2) picks two of the four
+results, and the reserve selects between those two, so ``issue_ok`` is still
+one flop behind the compares. The drop arrives about four gate levels after
+the select register, well ahead of the reserve.
+
+9.4 Restored crossing registers
+-------------------------------
+
+``skip_empty`` reaches the core through the 16-bit control handshake. In
+release 1.1 synthesis removed both registers of bit 12, the ``ring_clk``
+holding register ``u_control_cdc.hold[12]`` and the ``clk`` destination
+register ``u_control_cdc.dst_data[12]``, because nothing read them. ECO 1
+restores both by name. The holding register joins the ``ring_clk`` chain
+and the destination register a ``clk`` chain, each at the link of its own
+clock's chain nearest to it, so no chain mixes clocks (the review's finding
+E1). The destination register has no reset and is never read before it is
+written, because the core issues nothing until its first control copy has
+arrived.
+
+With ``skip_empty`` at 0 the drop is constant 0, and the patched RTL equals
+release 1.1's register for register. A proof with the equivalence checker
+shows this (section 9.6).
