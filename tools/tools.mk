@@ -46,8 +46,36 @@ mutant_proofs:
 	  $(MUTANT_PROOF_RUN) $$mutant $(RTL_FILES) 2>&1 | tee $(MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
 	done; exit $$status
 
-# The proof must find the difference of a mutant that is not equivalent
+# The proof must find the difference of a mutant that is not equivalent, and
+# the induction must refuse a copy in which a clock-gate latch is read
+# elsewhere (exit 5, with the reason in the log)
 mutant_proof_cases:
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	$(call expect_fail,$(MUTANT_PROOF_RUN) stuck_low_30 $(RTL_FILES) > $(MUTANT_PROOF_DIR)/stuck_low_30.log 2>&1)
 	$(call expect_fail,$(MUTANT_PROOF_RUN) margin_26 $(RTL_FILES) > $(MUTANT_PROOF_DIR)/margin_26.log 2>&1)
+	status=0; $(MUTANT_PROOF_RUN) latch_read $(RTL_FILES) > $(MUTANT_PROOF_DIR)/latch_read.log 2>&1 \
+	  || status=$$?; test $$status -eq 5
+	grep 'flat copy mutant: a clock-gate latch drives more than its gate' $(MUTANT_PROOF_DIR)/latch_read.log
+
+# ECO 1 tie-off proof: tools/eco1_proof.tcl ties skip_empty low in a copy of
+# the patched RTL, synthesizes it and proves the netlist equal to that copy
+# and to release 1.1's RTL
+ECO1_PROOF_DIR      = $(ECO_OUT)/tie_proof
+ECO1_PROOF_THREADS ?= 4
+ECO1_PROOF_BUDGET  ?= 600
+ECO1_PROOF_RUN = OUT=$(ECO_OUT) THREADS=$(ECO1_PROOF_THREADS) ECO_SRC=$(ECO_SRC) PROOF_BUDGET=$(ECO1_PROOF_BUDGET) \
+  PROOF_CLOCKS="$(CLOCK_PORTS)" PROOF_DIR=$$(readlink -f $(ECO1_PROOF_DIR)) tclsh tools/eco1_proof.tcl
+
+.PHONY: eco1_tie_proof eco1_tie_proof_case
+
+eco1_tie_proof: eco1_rtl
+	@mkdir -p $(ECO1_PROOF_DIR)
+	$(ECO1_PROOF_RUN) tie $(ECO_DIR)/tie_skip_empty.patch -- $(RTL_FILES) 2>&1 | tee $(ECO1_PROOF_DIR)/tie.log
+
+# A drop that ignores skip_empty must be found different from release 1.1
+eco1_tie_proof_case: eco1_rtl
+	@mkdir -p $(ECO1_PROOF_DIR)
+	$(call expect_fail,$(ECO1_PROOF_RUN) drop_ignores_skip $(ECO_DIR)/tie_skip_empty.patch \
+	  $(ECO_DIR)/faults/drop_ignores_skip.patch -- $(RTL_FILES) > $(ECO1_PROOF_DIR)/drop_ignores_skip.log 2>&1)
+	grep '^drop_ignores_skip proof: different' $(ECO1_PROOF_DIR)/drop_ignores_skip.log
+	@echo "eco1_tie_proof_case: the proof failed on drop_ignores_skip, as required"

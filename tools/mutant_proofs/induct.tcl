@@ -31,6 +31,8 @@ set cut_wires {u_scanner.search_vector}
 proc flat_copy {files copy} {
   global icg_model pair_top input_dir cut_wires
   set script [file join $input_dir $copy.ys]
+  set latch_readers {t:$dlatch %co2 t:$dlatch t:$and %u w:* %u %d}
+  set readers_file [file join $input_dir $copy.latch_readers]
   set handle [open $script w]
   puts $handle "read_slang $icg_model [join $files] --top $pair_top
 hierarchy -top $pair_top
@@ -39,7 +41,8 @@ flatten
 opt_clean
 formalff -declockgate
 select -assert-none t:\$dff t:\$dffe %u %x:+\[CLK\] t:* %d w:clk %d
-select -assert-none t:\$dlatch %co2 t:\$dlatch t:\$and %u w:* %u %d
+tee -q -o $readers_file printattrs $latch_readers
+select -assert-none $latch_readers
 delete t:\$dlatch %co2 t:\$dlatch t:\$and %u %i
 opt_clean
 expose -dff -cut
@@ -50,6 +53,17 @@ tee -q -o [file join $input_dir $copy.ports] portlist
 write_rtlil [file join $input_dir $copy.il]"
   close $handle
   if {[catch {exec yosys -m slang -q -l [file join $input_dir $copy.yosys.log] -s $script} message]} {
+    set readers {}
+    if {[file exists $readers_file]} {
+      set handle [open $readers_file]
+      foreach {- place} [regexp -all -inline {src="([^"]+)"} [read $handle]] {
+        lappend readers [file tail $place]
+      }
+      close $handle
+    }
+    if {[llength $readers]} {
+      fail "flat copy $copy: a clock-gate latch drives more than its gate, read at [join $readers {, }]"
+    }
     fail "flat copy $copy: $message"
   }
   set handle [open [file join $input_dir $copy.ports]]
