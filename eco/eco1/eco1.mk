@@ -48,6 +48,11 @@ $(ECO_OUT)/design.json: $(ECO_OUT)/stamps/src.sha256 $(ECO_SRC)/rtl/patched
 
 $(ECO_BENCH_FILES): $(ECO_OUT)/design.json ;
 
+# The rules below name files of the ECO's build folder, which the release
+# flow's own rules name too when it runs there (OUT=$(ECO_OUT), as eco1_views
+# does). They are left out of such a run, so that those rules stand alone.
+ifneq ($(abspath $(OUT)),$(abspath $(ECO_OUT)))
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
@@ -62,3 +67,152 @@ $(ECO_OUT)/1_synth.v: $(ECO_OUT)/stamps/synth.sha256
 	@mkdir -p $(ECO_OUT)/logs
 	rm -rf $(ECO_OUT)/tech && cp -r $(OUT)/tech $(ECO_OUT)/tech
 	$(call ECO_SYNTH_RUN,$(ECO_RTL_FILES)) 2>&1 | tee $(ECO_OUT)/logs/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Layout ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.1's files are read, never rebuilt from here: they are hashed into
+# each stamp but are no prerequisites, so that no rule of the release flow
+# runs. The layout stages read the technology copied beside the synthesis.
+ECO_START_DB     := $(OUT)/11_final.odb
+ECO_START_NET    := $(OUT)/11_final.v
+ECO_START_SYNTH  := $(OUT)/1_synth.v
+ECO_START_CHAINS := $(OUT)/6_scan_chains.tsv
+ECO_START_FILES  := $(ECO_START_DB) $(ECO_START_DB:.odb=.def) $(ECO_START_NET) $(ECO_START_SYNTH) $(ECO_START_CHAINS)
+
+ECO_TECH_FILES    := $(addprefix $(ECO_OUT)/tech/,asap7_tech_m7.lef setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl)
+ECO_LAYOUT_INPUTS := flow/settings.tcl flow/eco1_common.tcl constraints/func.sdc constraints/shift.sdc $(ECO_TECH_FILES)
+
+$(ECO_TECH_FILES): $(ECO_OUT)/1_synth.v ;
+
+ECO_LAYOUT_RUN = $(let OUT,$(ECO_OUT),$(call LAYOUT_RUN,$(1)))
+
+# $(call eco_hash): the stamp's prerequisites and release 1.1's files
+define eco_hash
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^) $(ECO_START_FILES); echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The restored registers, the clock sibling of each, and the register that
+# holds skip_empty on the core side
+ECO_SKIP_REGISTER := u_control_cdc.dst_data[12]
+ECO_SIBLINGS      := u_control_cdc.hold[12]=u_control_cdc.hold[11] u_control_cdc.dst_data[12]=u_control_cdc.dst_data[11]
+ECO_LIBERTY       := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+                       $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                     $(KIT)/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: eco1 eco1_views eco1_plan eco1_cones eco1_place eco1_scan eco1_global_route eco1_detail_route eco1_repair eco1_fill
+
+# ----------------------------------------------------------------------------
+# 1 Plan
+# ----------------------------------------------------------------------------
+
+ECO_PLAN := $(ECO_OUT)/eco_1_plan.tcl
+
+eco1_plan: $(ECO_PLAN)
+
+$(ECO_OUT)/stamps/eco_plan.sha256: $(ECO_OUT)/1_synth.v scripts/eco1_plan.py FORCE
+	$(eco_hash)
+
+$(ECO_PLAN): $(ECO_OUT)/stamps/eco_plan.sha256
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/plan
+	python3 scripts/eco1_plan.py --old $(ECO_START_SYNTH) --new $(ECO_OUT)/1_synth.v --routed $(ECO_START_NET) \
+	  --liberty $(ECO_LIBERTY) --skip-register '$(ECO_SKIP_REGISTER)' \
+	  --siblings $(foreach pair,$(ECO_SIBLINGS),'$(pair)') \
+	  --work $(ECO_OUT)/plan --json $(ECO_OUT)/eco_1_plan.json --tcl $@.tmp --summary $(ECO_OUT)/eco_1_plan.txt \
+	  2>&1 | tee $(ECO_OUT)/logs/eco_1_plan.log
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# 2 to 8 Layout stages
+# ----------------------------------------------------------------------------
+
+# A stage that changes the logic writes its netlist beside the database, and
+# every register input, clock-gate enable, SRAM input and output of it must
+# then have the function it has in the ECO synthesis
+ECO_CHECK = python3 scripts/eco1_check.py --reference $(ECO_OUT)/1_synth.v --liberty $(ECO_LIBERTY) \
+  --ignore-ports 'scan_out*' --work $(ECO_OUT)/check/$(basename $(notdir $(1))) --netlist $(1) \
+  2>&1 | tee $(ECO_OUT)/logs/$(basename $(notdir $(1)))_check.log
+
+# $(call eco_stage,NAME,NUMBER,INPUT_DB,PREREQUISITES,ENVIRONMENT,CHECK)
+define eco_stage
+eco1_$(1): $(ECO_OUT)/eco_$(2)_$(1).odb
+
+$(ECO_OUT)/stamps/eco_$(1).sha256: $(4) $(ECO_PLAN) flow/eco1_$(1).tcl $(ECO_LAYOUT_INPUTS) $(if $(6),scripts/eco1_check.py scripts/eco1_plan.py) FORCE
+	$$(eco_hash)
+
+$(ECO_OUT)/eco_$(2)_$(1).odb: $(ECO_OUT)/stamps/eco_$(1).sha256
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	IN_DB=$(3) OUT_DB=$$@ OUT_DEF=$(ECO_OUT)/eco_$(2)_$(1).def ECO_PLAN=$(ECO_PLAN) $(5) \
+	  $$(call ECO_LAYOUT_RUN,flow/eco1_$(1).tcl) 2>&1 | tee $(ECO_OUT)/logs/eco_$(2)_$(1).log
+	$(if $(6),$$(call ECO_CHECK,$(ECO_OUT)/eco_$(2)_$(1).v))
+endef
+
+$(eval $(call eco_stage,cones,2,$(ECO_START_DB),,,check))
+$(eval $(call eco_stage,place,3,$(ECO_OUT)/eco_2_cones.odb,$(ECO_OUT)/eco_2_cones.odb,))
+$(eval $(call eco_stage,scan,4,$(ECO_OUT)/eco_3_place.odb,$(ECO_OUT)/eco_3_place.odb,\
+  ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_CHAINS=$(ECO_OUT)/eco_scan_chains.tsv))
+$(eval $(call eco_stage,global_route,5,$(ECO_OUT)/eco_4_scan.odb,$(ECO_OUT)/eco_4_scan.odb,))
+$(eval $(call eco_stage,detail_route,6,$(ECO_OUT)/eco_5_global_route.odb,$(ECO_OUT)/eco_5_global_route.odb,))
+$(eval $(call eco_stage,repair,7,$(ECO_OUT)/eco_6_detail_route.odb,$(ECO_OUT)/eco_6_detail_route.odb,))
+$(eval $(call eco_stage,fill,8,$(ECO_OUT)/eco_7_repair.odb,$(ECO_OUT)/eco_7_repair.odb,,check))
+
+$(ECO_OUT)/eco_scan_chains.tsv: $(ECO_OUT)/eco_4_scan.odb ;
+
+# ----------------------------------------------------------------------------
+# Routed ECO database and its views
+# ----------------------------------------------------------------------------
+
+# The last stage's database goes in as the release flow's ECO database, from
+# which the views are written by the release flow's final stage
+eco1: $(ECO_OUT)/10_eco.odb
+
+$(ECO_OUT)/10_eco.odb: $(ECO_OUT)/eco_8_fill.odb scripts/eco1_compare.py
+	cp $(ECO_OUT)/eco_8_fill.def $(ECO_OUT)/10_eco.def
+	cp $< $@
+	python3 scripts/eco1_compare.py --start $(ECO_START_DB:.odb=.def) --eco $(ECO_OUT)/10_eco.def \
+	  --names $(ECO_OUT)/reports/eco_changes.txt | tee $(ECO_OUT)/reports/eco_changes.rpt
+
+eco1_views: $(ECO_OUT)/10_eco.odb
+	+$(MAKE) views OUT=$(ECO_OUT) THREADS=$(THREADS) -o $(ECO_OUT)/10_eco.odb
+
+# ----------------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# The functional check must fail on the final netlist with one new AND gate
+# made an OR, and the plan on an ECO netlist whose inputs notice0_valid and
+# notice1_valid trade places, a fault outside the change that skip_empty at 0
+# does not hide
+ECO_CASES := $(ECO_OUT)/check_cases
+
+.PHONY: eco1_check_cases
+
+eco1_check_cases: $(ECO_OUT)/eco_8_fill.v $(ECO_OUT)/1_synth.v scripts/eco1_check.py scripts/eco1_plan.py
+	@mkdir -p $(ECO_CASES)
+	sed '0,/AND2x2_ASAP7_75t_R eco1_/s//OR2x2_ASAP7_75t_R eco1_/' $< > $(ECO_CASES)/gate_fault.v
+	! cmp -s $< $(ECO_CASES)/gate_fault.v
+	$(call expect_fail,$(call ECO_CHECK,$(ECO_CASES)/gate_fault.v))
+	grep -q ' differ, ' $(ECO_OUT)/logs/gate_fault_check.log
+	sed 's/notice0_valid/notice_swapped/g; s/notice1_valid/notice0_valid/g; s/notice_swapped/notice1_valid/g' \
+	  $(ECO_OUT)/1_synth.v > $(ECO_CASES)/synth_fault.v
+	! cmp -s $(ECO_OUT)/1_synth.v $(ECO_CASES)/synth_fault.v
+	$(call expect_fail,python3 scripts/eco1_plan.py --old $(ECO_START_SYNTH) --new $(ECO_CASES)/synth_fault.v \
+	  --routed $(ECO_START_NET) --liberty $(ECO_LIBERTY) --skip-register '$(ECO_SKIP_REGISTER)' \
+	  --siblings $(foreach pair,$(ECO_SIBLINGS),'$(pair)') --work $(ECO_CASES)/plan \
+	  --json $(ECO_CASES)/plan.json --tcl $(ECO_CASES)/plan.tcl --summary $(ECO_CASES)/plan.txt \
+	  > $(ECO_CASES)/synth_fault.log 2>&1)
+	grep -q 'differ from release 1.1' $(ECO_CASES)/synth_fault.log
+
+else
+
+# In the ECO's build folder the synthesized netlist and the routed database
+# come from the ECO's own rules, run from the release folder. A run of the
+# release flow there (OUT=$(ECO_OUT) without -o $(ECO_OUT)/10_eco.odb) stops
+# here rather than remake them from release 1.1's RTL.
+$(ECO_OUT)/1_synth.v $(ECO_OUT)/10_eco.odb:
+	@echo "$@ is made by make eco1 from the release build folder"; exit 1
+
+endif
