@@ -39,7 +39,8 @@ define hash_inputs
 endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
-        cts route eco final views check_views check_views_cases picture layout_checks check_cases check_layout equiv signoff ci clean
+        cts route eco final views check_views check_views_cases picture layout_checks check_cases check_layout equiv signoff \
+        signoff_release_1_1 ci clean
 
 all: place
 
@@ -306,6 +307,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/in/netlist.v $(OUT)/1_synth.v design.json $(RT
 CI_DIR     = $(OUT)/ci
 PLACED_DEF = $(OUT)/7_place.def
 SIGNOFF    = signoff run signoff/conilon_dbt.toml -j $(THREADS)
+ECO_SIGNOFF = signoff run signoff/conilon_dbt_eco1.toml -j $(THREADS)
 comma     := ,
 
 # $(call ci_step,NAME,COMMAND)
@@ -326,6 +328,8 @@ ci:
 	$(call ci_step,4_early_signoff,$(SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/early_signoff) \
 	$(call ci_step,5_floorplan,START_DEF=$(OUT)/4_scan_swap.def PLACED_DEF=$(PLACED_DEF) OUT=$(OUT) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl) \
+	$(call ci_step,6_eco1_signoff,$(MAKE) eco1_src OUT=$(OUT) THREADS=$(THREADS) && \
+	  $(ECO_SIGNOFF) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/eco1_signoff) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -434,26 +438,43 @@ $(OUT)/7_place.v: $(OUT)/7_place.odb scripts/write_netlist.tcl
 # Rebuilds the level to GDS and views, then runs the sign-off command and the
 # project's own checks. Every step runs; the target fails if any failed.
 # SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
-# The two sub-makes stand on lines of their own, marked '+', so that a dry
+# The sub-makes stand on lines of their own, marked '+', so that a dry
 # run (make -n signoff) passes -n to them and runs nothing itself: the line
 # that calls the sign-off command is only printed, and the logs and the
 # failure mark of a dry run go to /dev/null.
 SIGNOFF_DIR  = $(OUT)/signoff_run
 SIGNOFF_ARGS ?=
 DRY_RUN     := $(findstring n,$(firstword -$(MAKEFLAGS)))
-signoff_log  = $(if $(DRY_RUN),/dev/null,$(SIGNOFF_DIR)/$(1))
+signoff_log  = $(if $(DRY_RUN),/dev/null,$(1)/$(2))
+
+# Release 1.2 (ECO 1): release 1.1's database, the ECO on it, the ECO'd
+# block's views and the project's checks on them, then the ECO's sign-off
+ECO_SIGNOFF_DIR = $(ECO_OUT)/signoff_run
 
 signoff:
+	@mkdir -p $(ECO_SIGNOFF_DIR) && rm -f $(ECO_SIGNOFF_DIR)/failed
+	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(ECO_SIGNOFF_DIR),build.log) \
+	  || echo views >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
+	+$(MAKE) eco1_src eco1 eco1_views OUT=$(OUT) THREADS=$(THREADS) 2>&1 \
+	  | tee $(call signoff_log,$(ECO_SIGNOFF_DIR),eco.log) || echo eco >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
+	+$(MAKE) -k eco1_checks OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(ECO_SIGNOFF_DIR),checks.log) \
+	  || echo checks >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
+	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,$(ECO_SIGNOFF_DIR),signoff.log) \
+	  || echo signoff >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
+	@if test -e $(ECO_SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(ECO_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
+
+# Release 1.1 alone, as it was signed off
+signoff_release_1_1:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/failed
-	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,build.log) \
-	  || echo views >> $(call signoff_log,failed)
+	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(SIGNOFF_DIR),build.log) \
+	  || echo views >> $(call signoff_log,$(SIGNOFF_DIR),failed)
 	+$(MAKE) -k layout_checks check_cases scan_shift xcheck check_views check_views_cases check_abstract check_abstract_cases \
 	  OUT=$(OUT) THREADS=$(THREADS) \
-	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(call signoff_log,checks.log) \
-	  || echo checks >> $(call signoff_log,failed)
-	signoff run signoff/conilon_dbt.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,signoff.log) \
-	  || echo signoff >> $(call signoff_log,failed)
-	@if test -e $(SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
+	  XCHECK_NETLIST=$(FINAL).v 2>&1 | tee $(call signoff_log,$(SIGNOFF_DIR),checks.log) \
+	  || echo checks >> $(call signoff_log,$(SIGNOFF_DIR),failed)
+	$(SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,$(SIGNOFF_DIR),signoff.log) \
+	  || echo signoff >> $(call signoff_log,$(SIGNOFF_DIR),failed)
+	@if test -e $(SIGNOFF_DIR)/failed; then echo "make signoff_release_1_1: failed steps: $$(cat $(SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -206,6 +206,54 @@ eco1_check_cases: $(ECO_OUT)/eco_8_fill.v $(ECO_OUT)/1_synth.v scripts/eco1_chec
 	  > $(ECO_CASES)/synth_fault.log 2>&1)
 	grep -q 'differ from release 1.1' $(ECO_CASES)/synth_fault.log
 
+# ----------------------------------------------------------------------------
+# Project checks of the ECO'd block
+# ----------------------------------------------------------------------------
+
+# The release flow's checks run in the ECO's build folder on its final views,
+# with the ECO's chains and the patched RTL. The floorplan check compares the
+# ECO layout with release 1.1's start of global placement.
+ECO_MAKE := $(MAKE) OUT=$(ECO_OUT) THREADS=$(THREADS) -o $(ECO_OUT)/10_eco.odb
+
+ECO_VIEW_CORNERS := slow fast typ
+ECO_VIEWS_REPORT := $(ECO_OUT)/reports/compare_views.txt
+
+.PHONY: eco1_checks eco1_compare_cases eco1_fault_floorplan
+
+eco1_checks: $(ECO_OUT)/reports/check_floorplan.txt $(ECO_VIEWS_REPORT) eco1_compare_cases eco1_check_cases eco1_tie_proof eco1_tie_proof_case
+	+$(ECO_MAKE) -k layout_checks check_cases scan_shift xcheck check_views check_views_cases \
+	  check_abstract check_abstract_cases SCAN_CHAINS=$(ECO_OUT)/eco_scan_chains.tsv \
+	  XCHECK_FILES="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_OUT)/11_final.v
+
+$(ECO_OUT)/reports/check_floorplan.txt: scripts/check_floorplan.tcl $(OUT)/4_scan_swap.def $(ECO_OUT)/10_eco.odb
+	@mkdir -p $(@D)
+	START_DEF=$(OUT)/4_scan_swap.def PLACED_DEF=$(ECO_OUT)/11_final.def OUT=$(OUT) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl | tee $@.tmp
+	grep -q "^floorplan check: all passed" $@.tmp
+	mv $@.tmp $@
+
+# The abstract must equal release 1.1's in size and pins; the Liberty arcs'
+# movement is reported
+$(ECO_VIEWS_REPORT): scripts/compare_views.py $(ECO_OUT)/10_eco.odb
+	@mkdir -p $(@D)
+	python3 scripts/compare_views.py --lef-old $(OUT)/11_final.lef --lef-new $(ECO_OUT)/11_final.lef \
+	  $(foreach corner,$(ECO_VIEW_CORNERS),--lib-old $(OUT)/11_final_$(corner).lib \
+	  --lib-new $(ECO_OUT)/11_final_$(corner).lib) | tee $@.tmp
+	mv $@.tmp $@
+
+# The comparison must fail on a pin moved by a track, a larger outline and a
+# missing arc, and stop on a cut Liberty file and a missing abstract
+eco1_compare_cases: scripts/compare_views.py tests/cases/compare_views/run_cases.py $(ECO_OUT)/10_eco.odb
+	python3 tests/cases/compare_views/run_cases.py
+
+# Fault build of the crossings check: the floorplan of the patched netlist
+# stands in for the final layout
+eco1_fault_floorplan: $(ECO_OUT)/1_synth.v
+	rm -rf $(ECO_OUT)/fault_floorplan && mkdir -p $(ECO_OUT)/fault_floorplan
+	cp $(ECO_OUT)/1_synth.v $(ECO_OUT)/fault_floorplan/
+	+$(MAKE) floorplan OUT=$(ECO_OUT)/fault_floorplan THREADS=$(THREADS) -o $(ECO_OUT)/fault_floorplan/1_synth.v
+	cp $(ECO_OUT)/fault_floorplan/2_floorplan.def $(ECO_OUT)/11_final.def
+
 else
 
 # In the ECO's build folder the synthesized netlist and the routed database
