@@ -54,6 +54,39 @@ $(ECO_BENCH_FILES): $(ECO_OUT)/design.json ;
 ifneq ($(abspath $(OUT)),$(abspath $(ECO_OUT)))
 
 # ----------------------------------------------------------------------------
+# Cover points of the drop
+# ----------------------------------------------------------------------------
+
+# The cover points peek into the instance, which the sign-off bench may not,
+# so they are built here with DBT_COVER. The run eco_lines must pass and see
+# a drop meet an acknowledgment, an acknowledgment and a reserve, and an
+# acceptance. With skip_empty tied low no drop happens, and the run must fail.
+ECO_COVER_DIR := $(ECO_OUT)/cover
+ECO_COVER_HIT := ^COVER drop [1-9][0-9]*, with an acknowledgment [1-9][0-9]*, with an acknowledgment and a reserve [1-9][0-9]*, with an acceptance [1-9][0-9]*$$
+
+# $(call eco_cover,NAME,RTL_FILES)
+define eco_cover
+mkdir -p $(ECO_COVER_DIR) && printf '%s\n' +define+DBT_COVER model/fakeram_256x128.v model/icg_cells.v $(2) \
+  $(ECO_BENCH_FILES) +test=eco_lines +seed=11 +period_ns=1.176 > $(ECO_COVER_DIR)/$(1).f && \
+  $(call SIM_RUN,$(ECO_COVER_DIR)/$(1).f,conilon_dbt_tb) > $(ECO_COVER_DIR)/$(1).log 2>&1
+endef
+
+.PHONY: eco1_cover eco1_cover_case
+
+eco1_cover: $(ECO_OUT)/design.json
+	$(call eco_cover,eco_lines,$(ECO_RTL_FILES))
+	grep -E '$(ECO_COVER_HIT)' $(ECO_COVER_DIR)/eco_lines.log
+	tail -n 1 $(ECO_COVER_DIR)/eco_lines.log | grep -q '^BENCH PASS'
+
+eco1_cover_case: $(ECO_OUT)/design.json
+	rm -rf $(ECO_COVER_DIR)/tied && mkdir -p $(ECO_COVER_DIR)/tied
+	cp -r $(ECO_SRC)/rtl $(ECO_COVER_DIR)/tied/
+	patch -p1 -s -d $(ECO_COVER_DIR)/tied < $(ECO_DIR)/tie_skip_empty.patch
+	$(call expect_fail,$(call eco_cover,tied,$(addprefix $(ECO_COVER_DIR)/tied/,$(RTL_FILES))))
+	grep -q 'no drop met an acknowledgment' $(ECO_COVER_DIR)/tied.log
+	@echo "eco1_cover_case: the cover points failed with no drop, as required"
+
+# ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
