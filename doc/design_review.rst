@@ -127,3 +127,56 @@ path (about 650 of 1,176 ps), the port paths, static drop and the SLVT share
 closed on recomputation. The race check and find-first cone came to 1,050
 to 1,140 ps at RVT, which closes only narrowly, so the RTL keeps the race
 check on registered state and LVT cells are allowed on that cone.
+
+4 Review of ECO 1
+=================
+
+ECO 1 (interface specification, section 5.5; plan, section 9) was reviewed
+against the released specification, RTL, bench, model and run records in
+the same way, by working cases through the ECO's plan. The plan was fixed
+as below before the patch was written. The table gives each finding, its
+fix and the test, proof or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Synthesis removed both registers of bit 12 in the control crossing, ``hold[12]`` and ``dst_data[12]``. Restoring one leaves the other undriven, and a nearest-chain rule can put a ``clk`` flop on the ``ring_clk`` chain
+     - serious
+     - Both registers are restored by name, each stitched into a chain of its own clock (plan 9.4)
+     - ECO netlist against the patched RTL: sign-off ``equiv`` and ``rtl``; scan shift through all 16 chains with the ECO's chain file (``make signoff``); floorplan check of the chains' clocks
+   * - E2
+     - The drop gates the queue's write, which also drives the 40 entry clock-gate enables. Copying only register cones leaves them on release 1.1's write, so a dropped line still loads an entry
+     - serious
+     - Every register input, clock-gate enable and output whose logic differs is an ECO endpoint (78, of which 40 enables)
+     - ``make eco1_plan``; the ECO's functional check after the cone and fill stages (12,899 sinks); sign-off ``equiv`` of the ECO netlist with the patched synthesis, clock gates proved as enables
+   * - E3
+     - Keeping placement forbids removing dead gates, repair after releasing start cells moves them, and the restored registers are new clock sinks
+     - serious
+     - Placement is not kept; start cells stay locked through every legalization and repair, ``cells_moved`` is held at 0 by a goal, and the new sinks are listed under ``except``
+     - sign-off ``frozen`` and ``goals`` of ``signoff/conilon_dbt_eco1.toml``; the ECO stages' own count of moved start cells
+   * - E4
+     - Release 1.1's model lets an empty-only line be written back or not, so a patch that drops such lines with ``skip_empty`` at 0 passes every run; the ring run sets bit 12 for a few frames
+     - serious
+     - The patched model is exact about empty lines outside the race window, and a proof shows the patched RTL with bit 12 tied low equal to release 1.1's
+     - ``+test=eco_lines``, ``+test=eco_traffic`` and release 1.1's runs on the patched model; ``make eco1_tie_proof`` and ``eco1_tie_proof_case``; fault ``drop_ignores_skip``
+   * - E5
+     - With limit 2, ``wb_ready`` high, position 0 non-empty and 1 and 2 empty, a drop and an acknowledgment land in one cycle; a total that counts one leaks a credit and the release never ends
+     - serious
+     - Both counts move by the exact sum of their events (plan 9.2); runs at limits 1 to 4 with delays 1 to 8, cover points, and counts checked back at zero
+     - ``+test=eco_lines`` (part ``eco_credit``); ``make eco1_cover`` and ``eco1_cover_case``; fault ``credit_one_decrement``
+   * - E6
+     - With ``skip_empty`` at 1 and positions 0 to 2 empty, the first writeback comes nine cycles after the request, over the limit of 8
+     - minor
+     - The latency target is stated at ``skip_empty`` 0; at 1 it is 6 cycles plus the number of leading empty lines (interface 5.2)
+     - ``+test=eco_lines`` (part ``eco_latency``); the workload run's latency figure at 0
+
+The review also rechecked, without a fault, the setup of the zero test,
+the instance ceiling (about 200 cells on 51,590), limit 1 with every line
+empty, done for a release with every line empty, and each reset alone.

@@ -7,6 +7,11 @@ name     = "conilon_dbt_eco1"
 design   = "build/conilon_dbt_eco1/design.json"
 patience = 3
 
+# The power run's workload: skip_empty at 0, its reset value. The figure at
+# 1 comes from -D workload="test=workload +skip_empty" with --only power.
+[vars]
+workload = "test=workload"
+
 # The patched copy, its synthesis and the ECO'd layout
 [files]
 synth = "build/conilon_dbt_eco1/1_synth.v"
@@ -18,6 +23,9 @@ lef = ["build/conilon_dbt/tech/asap7_tech_m7.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[power]
+workload = "$workload"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,6 +1,18 @@
 --- a/tb/conilon_dbt_tb.sv
 +++ b/tb/conilon_dbt_tb.sv
-@@ -2121,6 +2121,612 @@
+@@ -2061,6 +2061,11 @@
+     traffic_off();
+     memory_normal();
+ 
++    // ECO 1: +skip_empty runs the whole workload with control bit 12 set,
++    // for the power figure of that setting
++    if ($test$plusargs("skip_empty"))
++      set_control(16'h1000);
++
+     // release latency, uncontended
+     worst = 0;
+     foreach (positions[i]) begin
+@@ -2121,6 +2126,612 @@
      $display("FIGURE intake_writes_per_cycle %0.3f", intake);
    endtask
  
@@ -613,7 +625,7 @@
    // ---------------------------------------------------------------------------
    // Main
    // ---------------------------------------------------------------------------
-@@ -2222,6 +2828,22 @@
+@@ -2222,6 +2833,22 @@
        "ring":        test_ring();
        "directed":    test_directed();
        "workload":    test_workload();
@@ -636,7 +648,7 @@
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2240,6 +2862,9 @@
+@@ -2240,6 +2867,9 @@
               cyc, ref_model.notices_accepted, ref_model.notices_dropped, ref_model.notices_checked,
               accepts_total, done_count, core_resets, ring_resets, xb_words_out, ring_model.answers,
               ref_model.ambiguous_cuts);

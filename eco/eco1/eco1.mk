@@ -253,7 +253,7 @@ ECO_VIEWS_REPORT := $(ECO_OUT)/reports/compare_views.txt
 
 .PHONY: eco1_checks eco1_compare_cases eco1_fault_floorplan
 
-eco1_checks: $(ECO_OUT)/reports/check_floorplan.txt $(ECO_VIEWS_REPORT) eco1_compare_cases eco1_check_cases eco1_tie_proof eco1_tie_proof_case
+eco1_checks: $(ECO_OUT)/reports/check_floorplan.txt $(ECO_VIEWS_REPORT) eco1_compare_cases eco1_check_cases eco1_cover eco1_cover_case eco1_tie_proof eco1_tie_proof_case
 	+$(ECO_MAKE) -k layout_checks check_cases scan_shift xcheck check_views check_views_cases \
 	  check_abstract check_abstract_cases SCAN_CHAINS=$(ECO_OUT)/eco_scan_chains.tsv \
 	  XCHECK_FILES="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_OUT)/11_final.v
