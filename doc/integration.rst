@@ -332,3 +332,77 @@ fully support.
   metal to the cells' pins.
 - Antenna: the kit has no antenna rules, so no antenna check was run.
 - Metal fill: none is inserted.
+
+9 ECO 1 (release 1.2)
+=====================
+
+Release 1.2 is release 1.1 with ECO 1, a functional ECO on release 1.1's
+routed database. It makes control bit 12 ``skip_empty`` (interface
+specification, section 5.5). Its views come from
+``build/conilon_dbt_eco1/11_final.odb`` and are written by ``make
+signoff``, which builds release 1.1's database first and runs the ECO on
+it.
+
+9.1 For chip integration
+------------------------
+
+The ports, pins, outline, supply stripes and clock tree of release 1.1 are
+kept, as the ECO's sign-off configuration requires (``[frozen]``). The
+abstract LEF equals release 1.1's in size, every pin's shapes and the
+supply pins (``scripts/compare_views.py``), so a top that placed release
+1.1 needs no change of floorplan or grid. The changes inside the block are
+given below (run R13, sign-off ``frozen``).
+
+====================================== ==========================================
+Change                                 Figure
+====================================== ==========================================
+Cells added                            230 (228 gates, 2 registers)
+Cells removed                          99
+Start cells moved or resized           0
+Nets rerouted                          1,341, of which 750 kept their pins
+New clock sinks                        ``u_control_cdc.hold[12]`` (``ring_clk``),
+                                       ``u_control_cdc.dst_data[12]`` (``clk``)
+Placed instances without fill          51,721 (release 1.1: 51,590)
+====================================== ==========================================
+
+The Liberty views keep every pin and arc of release 1.1. The arcs that
+moved are given below, as the largest change at each corner.
+
+====== ================= ======================= =================
+Corner Clock to output   Setup of ``wb_ready``   Arcs over 1 ps
+====== ================= ======================= =================
+SS     +8.5 ps           +119.0 ps               335 of 4,932
+TT     +5.3 ps           +79.8 ps                217 of 4,932
+FF     +3.7 ps           +56.3 ps                155 of 4,932
+====== ================= ======================= =================
+
+The setup requirement of ``wb_ready`` at SS rose from 27 to 51 ps to 146 to
+167 ps over the slew table, because the acceptance now meets the drop in
+the queue's count. The port's budget of 590 ps still holds (sign-off
+slack). The largest clock-to-output change is at ``scan_out[12]``, and no
+output pin's capacitance changed by more than 0.25 fF.
+
+The two restored registers lengthen one chain of each clock by one flop.
+``u_control_cdc.dst_data[12]`` sits in chain 13 (``clk``) and
+``u_control_cdc.hold[12]`` in chain 15 (``ring_clk``). The chain file of
+the ECO is ``build/conilon_dbt_eco1/eco_scan_chains.tsv``.
+
+9.2 For software
+----------------
+
+Control bit 12 is ``skip_empty``, with reset value 0. At 0 the block
+behaves as release 1.1. At 1, a line whose mask is empty when the scan
+issues it is cleared without a writeback, so the ``writebacks`` counter and
+the outstanding count do not move for it. Bits 13 and 14 stay spare and
+read back as written.
+
+* The release latency is 6 cycles at 0 and 6 cycles plus the number of
+  leading empty lines at 1 (interface specification, section 5.2).
+* A release whose dirty lines are all empty still ends with
+  ``release_done`` (section 5.1).
+* A new value reaches the core within the control transfer time (section
+  8.4). Lines already issued may see either value.
+* A ring reset clears the bit, so skipping stops once the next transfer
+  has arrived. Software that wants it set must write it again.
+* On release 1.1 the bit is spare: it reads back as written and has no
+  effect, so software can set it on either release.

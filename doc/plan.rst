@@ -501,3 +501,45 @@ arrived.
 With ``skip_empty`` at 0 the drop is constant 0, and the patched RTL equals
 release 1.1's register for register. A proof with the equivalence checker
 shows this (section 9.6).
+
+9.5 ECO stages
+--------------
+
+The ECO is a set of scripted stages on release 1.1's routed database
+(``eco/eco1/eco1.mk``), each saving a database. A plan stage compares the
+two synthesized netlists by function, with register outputs, ports and
+SRAM outputs as shared inputs, because synthesis restructured logic far
+from the change. Every register input, clock-gate enable and output whose
+function differs is an endpoint (the review's finding E2), and its cone is
+copied from the ECO netlist into the database by register name. The copy
+stops at nets that the database already carries with the same function,
+and the gates that then drive nothing are removed. The new cells are
+placed near their fan-in with every start cell locked through every
+legalization and repair (E3), the restored registers are stitched (section
+9.4), only the changed nets are routed again, and hold and setup are
+repaired on new cells only. The views are written by the release flow's
+final stage.
+
+9.6 Verification of ECO 1
+-------------------------
+
+The bench and the reference model are patched (``tb/README.rst``, section
+6). The model is exact about empty lines outside the race window, so a
+drop with ``skip_empty`` at 0 fails release 1.1's own runs (E4). The
+equivalence checker proves the patched RTL with ``skip_empty`` tied low
+equal to release 1.1's RTL, and finds a drop that ignores ``skip_empty``
+different (``make eco1_tie_proof``, ``eco1_tie_proof_case``). A functional
+check after the cone and fill stages proves every endpoint of the ECO'd
+netlist equal to the ECO synthesis, and sign-off's ``equiv`` and ``rtl``
+compare the final netlist with the patched synthesis and RTL. The
+configuration ``signoff/conilon_dbt_eco1.toml`` includes the locked limits,
+so every target of release 1.1 holds on the ECO layout.
+
+9.7 Size
+--------
+
+The plan gives 230 cells to add (228 gates and the two registers) and 99 to
+remove, so the block grows by 131 placed instances to about 51,721, under
+the ceiling of 52,800. The ECO's sign-off bounds on cells added, removed
+and moved and on nets rerouted are derived from these counts in
+``eco/eco1/README.rst``.
