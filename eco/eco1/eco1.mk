@@ -245,7 +245,8 @@ eco1_check_cases: $(ECO_OUT)/eco_8_fill.v $(ECO_OUT)/1_synth.v scripts/eco1_chec
 
 # The release flow's checks run in the ECO's build folder on its final views,
 # with the ECO's chains and the patched RTL. The floorplan check compares the
-# ECO layout with release 1.1's start of global placement.
+# ECO layout with release 1.1's start of global placement, so it has a rule
+# of its own here and the release flow's layout_checks is not called.
 ECO_MAKE := $(MAKE) OUT=$(ECO_OUT) THREADS=$(THREADS) -o $(ECO_OUT)/10_eco.odb
 
 ECO_VIEW_CORNERS := slow fast typ
@@ -254,7 +255,8 @@ ECO_VIEWS_REPORT := $(ECO_OUT)/reports/compare_views.txt
 .PHONY: eco1_checks eco1_compare_cases eco1_fault_floorplan
 
 eco1_checks: $(ECO_OUT)/reports/check_floorplan.txt $(ECO_VIEWS_REPORT) eco1_compare_cases eco1_check_cases eco1_cover eco1_cover_case eco1_tie_proof eco1_tie_proof_case
-	+$(ECO_MAKE) -k layout_checks check_cases scan_shift xcheck check_views check_views_cases \
+	+$(ECO_MAKE) -k $(addprefix $(ECO_OUT)/reports/,check_layers.txt check_vt_share.txt check_grid_share.txt \
+	  check_clock.txt) check_cases scan_shift xcheck check_views check_views_cases \
 	  check_abstract check_abstract_cases SCAN_CHAINS=$(ECO_OUT)/eco_scan_chains.tsv \
 	  XCHECK_FILES="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_OUT)/11_final.v
 
