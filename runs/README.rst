@@ -37,6 +37,8 @@ R10   final (att. 6)   9019e81     +113.3   0       +9.6  --       --    19,288 
 R10   final (att. 7)   82cc014     +138.6   0       +9.1  --       --    19,132    ``r10_recovery.rst``
 R11   sign-off, record 82cc014     +144.6   0       +8.6  --       0     19,132    ``r11_record.rst``
 R12   release 1.1      6483713     +144.6   0       +8.6  --       0     19,132    ``r12_release.rst``
+R13   ECO 1 final      e94d9b1     +27.6    0       +9.3  --       0     --        ``r13_eco1_build.rst``
+R14   ECO 1 sign-off   see record  +40.9    0       +8.9  --       0     19,144    ``r14_eco1_signoff.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -50,6 +52,11 @@ R10's attempt 5 is commit f27dbdf with the placer's own buffering left out.
 Attempts 6 and 7 were built from the working tree before their commits, and
 their flow files equal those of the commits named, comments aside. Their
 slacks are the final stage's own.
+
+R13's slacks are the ECO's final stage's own. R14 judged R13's views with
+the configuration of commit c32df10 in the working checkout, before the
+bench patches were committed (commit 61fe5fe), and left the function
+checks out.
 
 A commit marked ``+`` is that commit with the then-uncommitted bitmap and
 scanner RTL of commit 3c9480c, which was written alongside.

@@ -106,6 +106,8 @@ hierarchy to add.
 - `doc/interface.rst`: ports, registers and visible behaviour
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and where each is covered
+- `eco/eco1/README.rst`: ECO 1's patches, stages and size
+- `tb/README.rst`: the testbench, its runs, mutants and ECO 1's runs
 - `runs/`: run table and run records
 - `model/murphi/README.rst`: the Murphi models (`make model`, outside CI)
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence
@@ -121,15 +123,25 @@ signed off.
 
 ## Build
 
-    make place           # RTL to placed design in build/conilon_dbt
-    make views           # routed layout, GDS, LEF, Liberty, netlist, SPEF, mode SDC
-    make check_views     # reads every view back in fresh sessions
-    make check_abstract  # places the abstract in a trial top with chip stripes
-    make picture         # picture of the routed block
-    make signoff         # everything above, the project's checks and signoff
-                         # (SIGNOFF_ARGS=--record or --release passes options)
-    make model           # Murphi models
-    make mutant_proofs   # equivalence proofs of the three mutant survivors
+    make place             # RTL to placed design in build/conilon_dbt
+    make views             # release 1.1's routed layout, GDS, LEF, Liberty, netlist, SPEF, mode SDC
+    make check_views       # reads every view back in fresh sessions
+    make check_abstract    # places the abstract in a trial top with chip stripes
+    make picture           # picture of the routed block
+    make eco1_src          # ECO 1's patched RTL, bench and model under build/conilon_dbt_eco1/src
+    make eco1              # ECO 1 on release 1.1's routed database (eco/eco1/README.rst)
+    make eco1_views        # hand-off views of the ECO'd block
+    make eco1_checks       # the project's checks on the ECO'd block
+    make signoff           # release 1.2: release 1.1's database, ECO 1, its views and
+                           # checks, and signoff run signoff/conilon_dbt_eco1.toml
+                           # (SIGNOFF_ARGS=--record or --release passes options)
+    make signoff_release_1_1  # release 1.1 alone, as it was signed off
+    make model             # Murphi models
+    make mutant_proofs     # equivalence proofs of the three mutant survivors
+
+ECO 1's RTL, bench and model changes are patches in `eco/eco1/`, applied
+to copies under the build folder. The checkout's `rtl/`, `tb/` and
+`model/dbt_ref.sv` stay those of release 1.1.
 
 ## Test
 
@@ -137,7 +149,7 @@ signed off.
 
 runs the checks of every landing and prints `N passed, M failed`:
 
-1. `signoff run --only lock,design,bench,coverage,mutants`;
+1. `signoff run --only lock,design,bench,coverage,mutants` on release 1.1;
 2. the flow through scan stitch and detailed placement, with a layout
    check that fails on an unconstrained endpoint, a constraint that matches
    nothing, an illegal macro or an unconnected supply, in both modes;
@@ -145,4 +157,10 @@ runs the checks of every landing and prints `N passed, M failed`:
 4. `signoff run --early` on the placed DEF, which judges the constraints
    and the tap rule;
 5. the floorplan check (utilization, outline, keep-outs, channel rows,
-   pin sides and order, macro orientation, chains, routing layers).
+   pin sides and order, macro orientation, chains, routing layers);
+6. `signoff run --only lock,design,bench` of the ECO 1 configuration on the
+   patched copy.
+
+The ECO configuration's coverage and mutants run only in `make signoff`.
+CI took 19 minutes with step 6 (6 minutes of it), and release 1.1's
+coverage and mutants in step 1 suggest that they would add several more.
