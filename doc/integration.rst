@@ -382,6 +382,13 @@ the queue's count. The port's budget of 590 ps still holds (sign-off
 slack). The largest clock-to-output change is at ``scan_out[12]``, and no
 output pin's capacitance changed by more than 0.25 fF.
 
+The clock insertion delays of section 6.1 are unchanged within 0.1 ps
+(``check_clock`` on the ECO's views), and the port budgets of section 6.2
+hold. The setup margin at SS fell from +144.6 ps (R11) to +40.9 ps (R14),
+on paths from ``wb_ready`` into the queue's count. Hold at FF is +8.9 ps
+(R14). The workload's power is 54.92 mW with ``skip_empty`` at 0 and 54.77
+mW with it at 1 (R14), against 54.87 mW for release 1.1.
+
 The two restored registers lengthen one chain of each clock by one flop.
 ``u_control_cdc.dst_data[12]`` sits in chain 13 (``clk``) and
 ``u_control_cdc.hold[12]`` in chain 15 (``ring_clk``). The chain file of

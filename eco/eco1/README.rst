@@ -83,3 +83,54 @@ were set before the sign-off command first judged an ECO layout.
   each of the 115 allowed buffers, all doubled for neighbouring nets that
   the detailed router may redraw around new cells. This gives
   2 x (587 + 4 + 230) = 1,642.
+
+4 Results
+=========
+
+The ECO's figures from sign-off's ``frozen`` check (runs R13 and R14) are
+given below against their bounds.
+
+=============== ====== =======
+Figure          Value  Bound
+=============== ====== =======
+cells_added     230    1,233
+cells_removed   99     642
+cells_moved     0      0
+cells_resized   0      --
+nets_rerouted   1,341  1,642
+=============== ====== =======
+
+Sign-off does not count fill in these figures, so the fill allowances of
+section 3 were not needed. Of the 1,341 rerouted nets, 750 kept their pins
+and were redrawn by the router around new cells. The placed instances rose
+from 51,590 to 51,721 (``scripts/instance_breakdown.py``).
+
+5 Checks
+========
+
+``make eco1_checks`` runs the project's checks on the ECO'd block. They are
+listed below with what each must see fail.
+
+========================= ================================= ===============================================
+Target                    Checks                            Bad input
+========================= ================================= ===============================================
+``eco1_check_cases``      every endpoint equal to the ECO   a new AND gate made an OR; two inputs swapped
+                          synthesis; the plan               in the ECO netlist
+``eco1_tie_proof``        patched RTL with ``skip_empty``   a drop that ignores ``skip_empty``
+                          tied low equals release 1.1's     (``eco1_tie_proof_case``)
+``eco1_cover``            three cover points of the drop    ``skip_empty`` tied low (``eco1_cover_case``)
+``compare_views.py``      abstract equal to release 1.1's   a pin moved one track, a taller outline, a
+                                                            missing arc (``eco1_compare_cases``)
+floorplan check           ECO layout against release 1.1's  as in release 1.1
+                          start, chains by clock
+release flow's checks     layers, Vt and grid share,        as in release 1.1 (``check_cases``,
+                          clock, scan shift, four-state,    ``check_views_cases``, ``check_abstract_cases``)
+                          view read-back, abstract trial
+========================= ================================= ===============================================
+
+The tie-off proof leaves the registers free rather than paired one to one,
+because the checker decided neither paired mode within its budget. It
+shows that the tied netlist acts as some power-up of each reference, and
+ties release 1.1 and the tied copy through one netlist. The registers that
+synthesis drops after the tie (bits 12 to 14 of the control crossing,
+among others) are listed in its log but not checked.
