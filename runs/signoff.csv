@@ -15,3 +15,19 @@ conilon_dbt,setup_slack_ns,0.144575
 conilon_dbt,synth_cells,40165
 conilon_dbt,timed_endpoints,47250
 conilon_dbt,wire_length_um,779958
+conilon_dbt_eco1,bench_drain_cycles,2053
+conilon_dbt_eco1,bench_intake_writes_per_cycle,4
+conilon_dbt_eco1,bench_release_latency_cycles,6
+conilon_dbt_eco1,cell_area_um2,7908.37
+conilon_dbt_eco1,core_area_um2,37294.5
+conilon_dbt_eco1,die_area_um2,39366
+conilon_dbt_eco1,excepted_endpoints,456
+conilon_dbt_eco1,exceptions,10
+conilon_dbt_eco1,hold_slack_ns,0.008949
+conilon_dbt_eco1,max_delays_ns,1.176
+conilon_dbt_eco1,period_ns,1.176
+conilon_dbt_eco1,power_mw,54.9195
+conilon_dbt_eco1,setup_slack_ns,0.040907
+conilon_dbt_eco1,synth_cells,40360
+conilon_dbt_eco1,timed_endpoints,47258
+conilon_dbt_eco1,wire_length_um,785112

@@ -7,18 +7,40 @@ memory side as a masked partial writeback. The block `conilon_dbt` is
 implemented flat, as one level, on ASAP7 with the metal stack cut to M1 to
 M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 
-![Routed layout of conilon_dbt](doc/figures/routed.png)
+![Routed layout of conilon_dbt after ECO 1](doc/figures/routed_eco1.png)
 
-The picture shows the routed block of release 1.1 (run R11, commit
-82cc014, identical in R12): the SRAM row in mirrored pairs along the north edge with the
-mask-bank logic in the four channels, the logic below it, the supply grid
-from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
-hidden. It was drawn by `make picture` (`scripts/layout_picture.tcl`) from
-the R11 DEF.
+The picture shows the routed block of release 1.2, release 1.1 with ECO 1
+(run R13, rebuilt identically in R15 from commit aafdd30): the SRAM row in
+mirrored pairs along the north edge with the mask-bank logic in the four
+channels, the logic below it, the supply grid from M3 to the M7 supply
+stripes, and the clock tree. Signal wiring is hidden. It was drawn by
+`make picture` (`scripts/layout_picture.tcl`) from the ECO's final DEF.
+Release 1.1's picture (R11) is `doc/figures/routed.png`; at this scale the
+two do not differ.
 
 ## Status
 
+Release 1.2 (ECO 1) is not yet released. ECO 1 makes control bit 12
+`skip_empty`: lines whose mask is empty are then cleared without a
+writeback (interface specification, section 5.5). It is a functional ECO
+on release 1.1's routed database (`eco/eco1/`): 230 cells added, 99
+removed, none moved or resized, 1,341 nets rerouted, with ports, pins,
+outline and clock tree kept. `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of commit aafdd30 (run R15) ended in SIGNOFF PASS for
+`signoff/conilon_dbt_eco1.toml`, 30 checks passed with the locked limits,
+the ECO's goals and 8 of 8 faults, and its figures are in
+`runs/signoff.csv`. Every project check passed on that build, but the
+make target marked its checks step failed on a rule of the Makefile
+itself, which named a release stage that the ECO folder lacks (fixed in
+857b690, see `runs/r15_eco1_record.rst`). The run with
+`SIGNOFF_ARGS=--release` has not been made, so release 1.2 is not signed
+off with the release bars. Setup at SS is +40.9 ps, against +144.6 ps in
+release 1.1.
+
+`make signoff_release_1_1` still signs off release 1.1 alone.
+
 Release 1.1: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
+(release 1.1's sign-off at that commit, now `make signoff_release_1_1`)
 from a clean clone of commit 6483713, with the locked limits beside it
 (run R12), ended in SIGNOFF PASS with the release bars, including `lock`,
 `faults` (6 of 6 caught) and `record` (the figures that run R11 recorded
@@ -53,49 +75,63 @@ at the fast corner is small (+8.6 ps).
 
 ## Targets and results
 
-The table compares release 1.0 (run R07, commit 3ecce7b) with release 1.1
+The table compares release 1.0 (run R07, commit 3ecce7b), release 1.1
 (run R11, commit 82cc014, whose layout run R12 rebuilt identically from
-commit 6483713), each from `make signoff` on a clean clone.
+commit 6483713) and release 1.2 (run R15, commit aafdd30, not yet run with
+the release bars), each from `make signoff` on a clean clone.
 Timing is with extracted parasitics and 5% OCV. The drain, latency and
 intake figures come from the testbench's workload run. The IR drop and
 every path into or out of an SRAM are estimates, because the SRAMs are
 abstract: they rest on an estimated 3 mW an SRAM and on a typical-only
 timing view with a 10% derate.
 
-| Target | Limit | Release 1.0 (R07) | Release 1.1 (R11, R12) | Source |
+| Target | Limit | Release 1.0 (R07) | Release 1.1 (R11, R12) | Release 1.2 (R15) | Source |
+|---|---|---|---|---|---|
+| Clock | 850 MHz (1.176 ns) | met in func and shift | met in func and shift | met in func and shift | sign-off slack |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | +144.6 ps (func), +933 ps (shift) | +40.9 ps (func), +933 ps (shift) | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | +20.2 ps (SS), +8.6 ps (FF) | +20.0 ps (SS), +8.9 ps (FF) | sign-off slack |
+| Port-register clock skew | 58.8 ps (sign-off), 30 ps (specification) | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | 21.9 ps (sign-off), 22.1 ps at SS (`check_clock`) | 21.7 ps (sign-off), 22.0 ps at SS (`check_clock`) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 34.1 ps | 31.4 ps | 31.4 ps | sign-off clocks |
+| Power in the workload run | below 56.1 mW for 1.1 | 56.1 mW, 43.6 mW of it the SRAM estimate | 54.9 mW, 43.7 mW of it the SRAM estimate | 54.9 mW at `skip_empty` 0, 54.8 mW at 1 (R14), 43.7 mW of it the SRAM estimate | sign-off power |
+| Static IR drop per rail, SRAM at 3 mW | at most 3% | 0.37% (estimate) | 0.36% (estimate) | 0.36% (estimate) | sign-off ir |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off routing and drc |
+| Die area (outline at RTL freeze) | at most 39,370 um2 | 39,366 um2 | 39,366 um2 | 39,366 um2 | sign-off goals |
+| Placed instances without fill | 52,800 for 1.1 (48,000 planned, plus 10%) | 62,173 | 51,590 | 51,721 | `scripts/instance_breakdown.py` |
+| Tap cells | the kit's 30 um rule | 4,921 | 1,465 (farthest cell 24.6 um) | 1,465 | sign-off placement |
+| SLVT share of instances | at most 25% | 1.7% | 5.6% | 5.6% | `check_vt_share` |
+| Shapes and vias above M7 | none | none | none | none | `check_layers` |
+| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | 15.5% / 13.1% | 15.5% / 13.1% | `check_grid_share` |
+| Release request to first writeback | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles at `skip_empty` 0 | testbench workload |
+| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | 2,053 cycles | 2,053 cycles | testbench workload |
+| Intake | at least 4.0 writes a cycle | 4.0 | 4.0 | 4.0 | testbench workload |
+| Race check | one cycle | one cycle | one cycle | one cycle | specification 3.5, testbench |
+| Start utilization, 3:2 outline | 48% | 48.6% | 48.4% | 48.4% (release 1.1's start) | floorplan check |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched RTL) | sign-off coverage |
+| Mutants | sign-off bars | passed, 3 survivors | passed, 3 survivors, all proved equivalent | passed, the same 3 survivors, proofs on release 1.1's RTL | sign-off mutants, `tb/README.rst` |
+
+The routed block's layer report (`check_layers`) counts its shapes by
+layer. An excerpt is given below for release 1.0 (R07) and release 1.2
+(R15). Nothing lies above M7 in either, nor in R11.
+
+| Layer | R07 DEF wires and vias | R07 GDS shapes | R15 DEF wires and vias | R15 GDS shapes |
 |---|---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | met in func and shift | met in func and shift | sign-off slack |
-| Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | +144.6 ps (func), +933 ps (shift) | sign-off slack |
-| Hold at SS and FF, both modes | slack >= 0 | +19.8 ps (SS), +7.0 ps (FF) | +20.2 ps (SS), +8.6 ps (FF) | sign-off slack |
-| Port-register clock skew | 58.8 ps (sign-off), 30 ps (specification) | 15.3 ps (sign-off), 14.4 ps at SS (`check_clock`) | 21.9 ps (sign-off), 22.1 ps at SS (`check_clock`) | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 34.1 ps | 31.4 ps | sign-off clocks |
-| Power in the workload run | below 56.1 mW for 1.1 | 56.1 mW, 43.6 mW of it the SRAM estimate | 54.9 mW, 43.7 mW of it the SRAM estimate | sign-off power |
-| Static IR drop per rail, SRAM at 3 mW | at most 3% | 0.37% (estimate) | 0.36% (estimate) | sign-off ir |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off routing and drc |
-| Die area (outline at RTL freeze) | at most 39,370 um2 | 39,366 um2 | 39,366 um2 | sign-off goals |
-| Placed instances without fill | 52,800 for 1.1 (48,000 planned, plus 10%) | 62,173 | 51,590 | `scripts/instance_breakdown.py` |
-| Tap cells | the kit's 30 um rule | 4,921 | 1,465 (farthest cell 24.6 um) | sign-off placement |
-| SLVT share of instances | at most 25% | 1.7% | 5.6% | `check_vt_share` |
-| Shapes and vias above M7 | none | none | none | `check_layers` |
-| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | 15.5% / 13.1% | `check_grid_share` |
-| Release request to first writeback | at most 8 cycles | 6 cycles | 6 cycles | testbench workload |
-| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | 2,053 cycles | testbench workload |
-| Intake | at least 4.0 writes a cycle | 4.0 | 4.0 | testbench workload |
-| Race check | one cycle | one cycle | one cycle | specification 3.5, testbench |
-| Start utilization, 3:2 outline | 48% | 48.6% | 48.4% | floorplan check |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants | sign-off bars | passed, 3 survivors | passed, 3 survivors, all proved equivalent | sign-off mutants, `tb/README.rst` |
+| M5 | 248,891 | 212,278 | 250,521 | 213,611 |
+| M6 | 104,454 | 85,142 | 110,111 | 88,714 |
+| M7 | 28,989 | 28,987 | 32,105 | 32,103 |
+| V6 | 19,310 | 45,710 | 21,395 | 47,795 |
+| M8, M9, V7, V8 | none | none | none | none |
 
-The routed block's layer report (`check_layers`, R07) counts its shapes by
-layer. An excerpt is given below. Nothing lies above M7, in R11 as in R07.
+ECO 1's own figures, from sign-off's `frozen` check in R15, are given
+below with the bounds that `eco/eco1/README.rst` derives from the patch's
+synthesized size.
 
-| Layer | DEF wires and vias | GDS shapes |
+| Figure | R15 | Bound |
 |---|---|---|
-| M5 | 248,891 | 212,278 |
-| M6 | 104,454 | 85,142 |
-| M7 | 28,989 | 28,987 |
-| V6 | 19,310 | 45,710 |
-| M8, M9, V7, V8 | none | none |
+| Cells added | 230 | 1,233 |
+| Cells removed | 99 | 642 |
+| Cells moved | 0 | 0 |
+| Cells resized | 0 | none |
+| Nets rerouted | 1,341 | 1,642 |
 
 The block is flat, with one level, so there is no flat timing across a
 hierarchy to add.
