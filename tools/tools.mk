@@ -57,6 +57,21 @@ mutant_proof_cases:
 	  || status=$$?; test $$status -eq 5
 	grep 'flat copy mutant: a clock-gate latch drives more than its gate' $(MUTANT_PROOF_DIR)/latch_read.log
 
+# ECO 1: the same proofs on the patched copy of the RTL, in the ECO's build
+# folder. The bitmap and scanner are proved with free ports, so the proofs
+# stand for every design around them, and must pass here too.
+ECO1_MUTANT_PROOF_DIR = $(ECO_OUT)/mutant_proofs
+ECO1_MUTANT_PROOF_RUN = OUT=$(OUT) THREADS=$(MUTANT_PROOF_THREADS) PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) \
+  PROOF_DIR=$$(readlink -f $(ECO1_MUTANT_PROOF_DIR)) tclsh tools/mutant_proofs/prove.tcl
+
+.PHONY: eco1_mutant_proofs
+
+eco1_mutant_proofs: eco1_rtl
+	@mkdir -p $(ECO1_MUTANT_PROOF_DIR)
+	@status=0; for mutant in $(MUTANT_PROOFS); do \
+	  $(ECO1_MUTANT_PROOF_RUN) $$mutant $(ECO_RTL_FILES) 2>&1 | tee $(ECO1_MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
+	done; exit $$status
+
 # ECO 1 tie-off proof: tools/eco1_proof.tcl ties skip_empty low in a copy of
 # the patched RTL, synthesizes it and proves the netlist equal to that copy
 # and to release 1.1's RTL

@@ -40,6 +40,15 @@ if {![llength $mutation]} {
 }
 lassign $mutation - mutated_file line_number original replacement hints_file
 
+# The RTL folder is that of the top among the files given, so that a patched
+# copy under the build folder is proved as the checkout is
+set top_index [lsearch -exact [lmap path $rtl_files {file tail $path}] $design_top.sv]
+if {$top_index < 0} {
+  fail "$design_top.sv is not among the RTL files"
+}
+set rtl_dir [file dirname [lindex $rtl_files $top_index]]
+set mutated_file [file join $rtl_dir [file tail $mutated_file]]
+
 # eqcheck refuses a path through a symbolic link and inputs in its own folder
 set work_dir [file join $::env(PROOF_DIR) $name]
 if {[file normalize $::env(PROOF_DIR)] ne $::env(PROOF_DIR)} {
@@ -82,7 +91,7 @@ if {$mutant_files eq $rtl_files} {
 # the other unit never reads in that state, so the two are proved together.
 # The wiring is taken from the marked part of the top, and every signal it
 # shares with the rest of the design is a free port.
-set top_file [file join rtl $design_top.sv]
+set top_file [file join $rtl_dir $design_top.sv]
 set handle [open $top_file]
 set top_text [read $handle]
 close $handle
