@@ -330,6 +330,7 @@ ci:
 	  openroad -no_init -exit scripts/check_floorplan.tcl) \
 	$(call ci_step,6_eco1_signoff,$(MAKE) eco1_src OUT=$(OUT) THREADS=$(THREADS) && \
 	  $(ECO_SIGNOFF) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/eco1_signoff) \
+	$(call ci_step,7_eco1_bench_cases,$(MAKE) eco1_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

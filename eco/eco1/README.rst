@@ -119,6 +119,11 @@ Target                    Checks                            Bad input
 ``eco1_tie_proof``        patched RTL with ``skip_empty``   a drop that ignores ``skip_empty``
                           tied low equals release 1.1's     (``eco1_tie_proof_case``)
 ``eco1_cover``            three cover points of the drop    ``skip_empty`` tied low (``eco1_cover_case``)
+``eco1_bench_cases``      the latency bound at bit 12 = 1,  one RTL fault each, run in the part that holds
+                          bit 12 read-back, mid-release     the check (``tb/README.rst``, section 6.3)
+                          bounds of the patched bench
+``eco1_mutant_proofs``    survivors 26, 28 and 30 equal to  as in release 1.1 (``mutant_proof_cases``)
+                          the patched copy
 ``compare_views.py``      abstract equal to release 1.1's   a pin moved one track, a taller outline, a
                                                             missing arc (``eco1_compare_cases``)
 floorplan check           ECO layout against release 1.1's  as in release 1.1
@@ -127,6 +132,12 @@ release flow's checks     layers, Vt and grid share,        as in release 1.1 (`
                           clock, scan shift, four-state,    ``check_views_cases``, ``check_abstract_cases``)
                           view read-back, abstract trial
 ========================= ================================= ===============================================
+
+The mutant proofs take the bitmap and scanner from the marked part of the
+top with every other signal a free port. The patch changes neither unit
+nor that part, so each proof reads the same input in the copy as in
+release 1.1. ``make eco1_mutant_proofs`` proved all three equivalent on
+the copy at commit c0e9449, in 4.4 minutes.
 
 The tie-off proof leaves the registers free rather than paired one to one,
 because the checker decided neither paired mode within its budget. It

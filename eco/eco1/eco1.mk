@@ -87,6 +87,58 @@ eco1_cover_case: $(ECO_OUT)/design.json
 	@echo "eco1_cover_case: the cover points failed with no drop, as required"
 
 # ----------------------------------------------------------------------------
+# Bench checks on faulty RTL
+# ----------------------------------------------------------------------------
+
+# Each fault of faults/ goes into its own copy of the patched RTL, and the
+# one test that holds the check runs on that copy. The run must fail, and the
+# check's own failure line must be in its log, so a run that passes or fails
+# on other checks alone fails the case. Every case runs and prints one line.
+ECO_BENCH_DIR   := $(ECO_OUT)/bench_cases
+ECO_BENCH_CASES := drop_holds_issue control_read_loses_skip core_reset_clears_skip zero_test_nand
+
+ECO_BENCH_TEST_drop_holds_issue        := eco_latency
+ECO_BENCH_TEST_control_read_loses_skip := eco_empty
+ECO_BENCH_TEST_core_reset_clears_skip  := eco_control
+ECO_BENCH_TEST_zero_test_nand          := eco_control
+
+# Failure lines, after the model's "CHECK FAILED at TIME: "
+ECO_BENCH_LINE_drop_holds_issue        := [0-9]+ leading empty lines( far apart)?: first writeback sampled [0-9]+ cycles after the request(, above [0-9]+)?
+ECO_BENCH_LINE_control_read_loses_skip := control reads [0-9a-f]{8} after writing skip_empty alone
+ECO_BENCH_LINE_core_reset_clears_skip  := control reads [0-9a-f]{8} after a core reset alone
+ECO_BENCH_LINE_zero_test_nand          := [^:]*mid-release[^:]*: [0-9]+ writebacks of [0-9]+ lines, [0-9]+ of them non-empty
+
+# $(call eco_bench_copy,NAME): the patched RTL with the fault, which must
+# differ from it
+define eco_bench_copy
+rm -rf $(ECO_BENCH_DIR)/$(1) && mkdir -p $(ECO_BENCH_DIR)/$(1) && \
+cp -r $(ECO_SRC)/rtl $(ECO_BENCH_DIR)/$(1)/ && \
+patch -p1 -s -d $(ECO_BENCH_DIR)/$(1) < $(ECO_DIR)/faults/$(1).patch && \
+! diff -rq $(ECO_SRC)/rtl $(ECO_BENCH_DIR)/$(1)/rtl > /dev/null
+endef
+
+# $(call eco_bench_run,NAME): succeeds when the run fails on its check
+define eco_bench_run
+printf '%s\n' model/fakeram_256x128.v model/icg_cells.v $(addprefix $(ECO_BENCH_DIR)/$(1)/,$(RTL_FILES)) \
+  $(ECO_BENCH_FILES) +test=$(ECO_BENCH_TEST_$(1)) +seed=11 +period_ns=1.176 > $(ECO_BENCH_DIR)/$(1)/bench.f && \
+{ $(call expect_fail,$(call SIM_RUN,$(ECO_BENCH_DIR)/$(1)/bench.f,conilon_dbt_tb) > $(ECO_BENCH_DIR)/$(1)/bench.log 2>&1); } && \
+grep -qE '^.*CHECK FAILED at [0-9]+: $(ECO_BENCH_LINE_$(1))$$' $(ECO_BENCH_DIR)/$(1)/bench.log
+endef
+
+.PHONY: eco1_bench_cases
+
+eco1_bench_cases: $(ECO_OUT)/design.json
+	@mkdir -p $(ECO_BENCH_DIR)
+	@status=0; $(foreach case,$(ECO_BENCH_CASES), \
+	  start=$$(date +%s%N); \
+	  if ! ( $(call eco_bench_copy,$(case)) ); then result="FAIL, the fault left the RTL unchanged or did not apply"; status=1; \
+	  elif ( $(call eco_bench_run,$(case)) ); then result="PASS, the check failed as required"; \
+	  else result="FAIL, see $(ECO_BENCH_DIR)/$(case)/bench.log"; status=1; fi; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  echo "eco1_bench_cases $(case) ($(ECO_BENCH_TEST_$(case))): $$result, $$((tenths / 10)).$$((tenths % 10)) s";) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
@@ -254,7 +306,8 @@ ECO_VIEWS_REPORT := $(ECO_OUT)/reports/compare_views.txt
 
 .PHONY: eco1_checks eco1_compare_cases eco1_fault_floorplan
 
-eco1_checks: $(ECO_OUT)/reports/check_floorplan.txt $(ECO_VIEWS_REPORT) eco1_compare_cases eco1_check_cases eco1_cover eco1_cover_case eco1_tie_proof eco1_tie_proof_case
+eco1_checks: $(ECO_OUT)/reports/check_floorplan.txt $(ECO_VIEWS_REPORT) eco1_compare_cases eco1_check_cases eco1_cover eco1_cover_case eco1_tie_proof eco1_tie_proof_case \
+              eco1_bench_cases eco1_mutant_proofs
 	+$(ECO_MAKE) -k $(addprefix $(ECO_OUT)/reports/,check_layers.txt check_vt_share.txt check_grid_share.txt \
 	  check_clock.txt) check_cases scan_shift xcheck check_views check_views_cases \
 	  check_abstract check_abstract_cases SCAN_CHAINS=$(ECO_OUT)/eco_scan_chains.tsv \

@@ -107,7 +107,7 @@ timing view with a 10% derate.
 | Race check | one cycle | one cycle | one cycle | one cycle | specification 3.5, testbench |
 | Start utilization, 3:2 outline | 48% | 48.6% | 48.4% | 48.4% (release 1.1's start) | floorplan check |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched RTL) | sign-off coverage |
-| Mutants | sign-off bars | passed, 3 survivors | passed, 3 survivors, all proved equivalent | passed, the same 3 survivors, proofs on release 1.1's RTL | sign-off mutants, `tb/README.rst` |
+| Mutants | sign-off bars | passed, 3 survivors | passed, 3 survivors, all proved equivalent | passed, the same 3 survivors, all proved equivalent on the patched RTL | sign-off mutants, `tb/README.rst` |
 
 The routed block's layer report (`check_layers`) counts its shapes by
 layer. An excerpt is given below for release 1.0 (R07) and release 1.2
@@ -174,6 +174,8 @@ signed off.
     make signoff_release_1_1  # release 1.1 alone, as it was signed off
     make model             # Murphi models
     make mutant_proofs     # equivalence proofs of the three mutant survivors
+    make eco1_mutant_proofs  # the same proofs on ECO 1's patched RTL
+    make eco1_bench_cases  # RTL faults that three checks of ECO 1's bench must fail on
 
 ECO 1's RTL, bench and model changes are patches in `eco/eco1/`, applied
 to copies under the build folder. The checkout's `rtl/`, `tb/` and
@@ -195,7 +197,9 @@ runs the checks of every landing and prints `N passed, M failed`:
 5. the floorplan check (utilization, outline, keep-outs, channel rows,
    pin sides and order, macro orientation, chains, routing layers);
 6. `signoff run --only lock,design,bench` of the ECO 1 configuration on the
-   patched copy.
+   patched copy;
+7. `make eco1_bench_cases`: four RTL faults, each of which one check of the
+   patched bench must fail on (`tb/README.rst`, section 6.3).
 
 The ECO configuration's coverage and mutants run only in `make signoff`.
 CI took 19 minutes with step 6 (6 minutes of it), and release 1.1's
