@@ -89,44 +89,71 @@ if {[catch {exec gatesyn --top $design_top {*}$lib_options --threads $threads --
 }
 puts "$name: netlist in [expr {[clock seconds] - $start}] s"
 
-# Register bits that synthesis dropped have no partner in the netlist
-set handle [open [file join $input_dir removed.tsv]]
-set dropped {}
-foreach row [split [read $handle] \n] {
-  lassign [split $row \t] register kind reason
-  if {$register eq "" || [string match #* $register] || $kind eq "kept"} {
-    continue
-  }
-  dict lappend dropped $reason $register
+# Release 1.1's RTL through the same synthesis, for the proof register by
+# register
+set start [clock seconds]
+if {[catch {exec gatesyn --top $design_top {*}$lib_options --threads $threads --registers keep \
+               --same-polarity --reset rst_n --reset ring_rst_n --stages [file join $input_dir release_stages] \
+               --removed [file join $input_dir release_removed.tsv] -o [file join $input_dir release_netlist.v] \
+               {*}$rtl_files >@ stdout 2>@ stderr} message]} {
+  fail "synthesis of release 1.1: $message"
 }
-close $handle
+puts "$name: release 1.1 netlist in [expr {[clock seconds] - $start}] s"
+
+# Register bits that synthesis dropped have no partner in either netlist
+proc dropped_registers {path} {
+  set handle [open $path]
+  set dropped {}
+  foreach row [split [read $handle] \n] {
+    lassign [split $row \t] register kind reason
+    if {$register eq "" || [string match #* $register] || $kind eq "kept"} {
+      continue
+    }
+    dict lappend dropped $reason $register
+  }
+  close $handle
+  return $dropped
+}
+set dropped [dropped_registers [file join $input_dir removed.tsv]]
 dict for {reason registers} $dropped {
   puts "$name: dropped as $reason ([llength $registers]): [join $registers {, }]"
+}
+set release_dropped [dropped_registers [file join $input_dir release_removed.tsv]]
+if {[lsort [concat {*}[dict values $dropped]]] eq [lsort [concat {*}[dict values $release_dropped]]]} {
+  puts "$name: release 1.1's synthesis drops the same registers"
+} else {
+  puts "$name: release 1.1's synthesis drops other registers: [join [dict values $release_dropped] {, }]"
 }
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-set handle [open tools/eco1_proof.yaml]
-set template [read $handle]
-close $handle
+# Free registers between RTL and netlist, as in the block's own proof, and
+# register by register between the two netlists
+set templates {}
+foreach {claim job} {free tools/eco1_proof.yaml paired tools/eco1_proof_paired.yaml} {
+  set handle [open $job]
+  dict set templates $claim [read $handle]
+  close $handle
+}
 
 proc quoted {words} {
   return [join [lmap word $words {string cat ' $word '}] ", "]
 }
 
 # Exit 1 is a difference and 2 no answer within the budget. Only 0 passes.
-proc check {step golden} {
-  global work_dir template design_top libraries threads name
+proc check {step claim golden candidate} {
+  global work_dir templates design_top libraries threads name
   set job [string map [list \
     @GOLDEN@    $golden \
+    @CANDIDATE@ $candidate \
     @TOP@       $design_top \
     @LIBERTY@   [quoted $libraries] \
     @CLOCKS@    [quoted $::env(PROOF_CLOCKS)] \
     @THREADS@   $threads \
     @BUDGET@    $::env(PROOF_BUDGET) \
-    @STEP@      $step] $template]
+    @STEP@      $step] [dict get $templates $claim]]
   set handle [open [file join $work_dir $step.yaml] w]
   puts -nonewline $handle $job
   close $handle
@@ -163,14 +190,22 @@ proc check {step golden} {
 
 cd $work_dir
 
-# The netlist against the proof copy, then against release 1.1
-if {[check synthesis in/tied.v] != 0} {
+# Each netlist against its RTL, then the two netlists register by register,
+# then the proof copy's netlist against release 1.1's RTL
+if {[check synthesis free in/tied.v in/netlist.v] != 0} {
   fail "the netlist is not proved equal to the proof copy"
 }
-set code [check proof in/release.v]
+if {[check release_synthesis free in/release.v in/release_netlist.v] != 0} {
+  fail "release 1.1's netlist is not proved equal to its RTL"
+}
+# A difference found by either proof decides; otherwise the first that did
+# not pass
+set codes [list [check paired paired in/release_netlist.v in/netlist.v] \
+                [check proof free in/release.v in/netlist.v]]
+set code [expr {1 in $codes ? 1 : [lindex [lsort -integer -decreasing $codes] 0]}]
 
 if {$code == 0} {
-  puts "$name: equal to release 1.1"
+  puts "$name: equal to release 1.1, register by register between the netlists"
 } else {
   puts "$name: not proved equal to release 1.1"
 }

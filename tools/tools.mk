@@ -73,8 +73,9 @@ eco1_mutant_proofs: eco1_rtl
 	done; exit $$status
 
 # ECO 1 tie-off proof: tools/eco1_proof.tcl ties skip_empty low in a copy of
-# the patched RTL, synthesizes it and proves the netlist equal to that copy
-# and to release 1.1's RTL
+# the patched RTL, synthesizes it and release 1.1's RTL alike, proves each
+# netlist equal to its RTL, the two netlists equal register by register, and
+# the tied netlist equal to release 1.1's RTL
 ECO1_PROOF_DIR      = $(ECO_OUT)/tie_proof
 ECO1_PROOF_THREADS ?= 4
 ECO1_PROOF_BUDGET  ?= 600
@@ -87,10 +88,12 @@ eco1_tie_proof: eco1_rtl
 	@mkdir -p $(ECO1_PROOF_DIR)
 	$(ECO1_PROOF_RUN) tie $(ECO_DIR)/tie_skip_empty.patch -- $(RTL_FILES) 2>&1 | tee $(ECO1_PROOF_DIR)/tie.log
 
-# A drop that ignores skip_empty must be found different from release 1.1
+# A drop that ignores skip_empty must fail both proofs. The paired one names
+# the differing points, but may end without a trace (exit 2).
 eco1_tie_proof_case: eco1_rtl
 	@mkdir -p $(ECO1_PROOF_DIR)
 	$(call expect_fail,$(ECO1_PROOF_RUN) drop_ignores_skip $(ECO_DIR)/tie_skip_empty.patch \
 	  $(ECO_DIR)/faults/drop_ignores_skip.patch -- $(RTL_FILES) > $(ECO1_PROOF_DIR)/drop_ignores_skip.log 2>&1)
+	grep -E '^drop_ignores_skip paired: (different|undecided) ' $(ECO1_PROOF_DIR)/drop_ignores_skip.log
 	grep '^drop_ignores_skip proof: different' $(ECO1_PROOF_DIR)/drop_ignores_skip.log
-	@echo "eco1_tie_proof_case: the proof failed on drop_ignores_skip, as required"
+	@echo "eco1_tie_proof_case: both proofs failed on drop_ignores_skip, as required"
