@@ -164,7 +164,7 @@ fix and the test, proof or run that covers it.
    * - E4
      - Release 1.1's model lets an empty-only line be written back or not, so a patch that drops such lines with ``skip_empty`` at 0 passes every run; the ring run sets bit 12 for a few frames
      - serious
-     - The patched model is exact about empty lines outside the race window, and a proof shows the patched RTL with bit 12 tied low equal to release 1.1's
+     - The patched model is exact about empty lines outside the race window, and a proof shows the patched RTL with bit 12 tied low equal to release 1.1's, register by register between the two synthesized netlists
      - ``+test=eco_lines``, ``+test=eco_traffic`` and release 1.1's runs on the patched model; ``make eco1_tie_proof`` and ``eco1_tie_proof_case``; fault ``drop_ignores_skip``
    * - E5
      - With limit 2, ``wb_ready`` high, position 0 non-empty and 1 and 2 empty, a drop and an acknowledgment land in one cycle; a total that counts one leaks a credit and the release never ends

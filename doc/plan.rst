@@ -527,7 +527,8 @@ The bench and the reference model are patched (``tb/README.rst``, section
 6). The model is exact about empty lines outside the race window, so a
 drop with ``skip_empty`` at 0 fails release 1.1's own runs (E4). The
 equivalence checker proves the patched RTL with ``skip_empty`` tied low
-equal to release 1.1's RTL, and finds a drop that ignores ``skip_empty``
+equal to release 1.1's RTL, register by register between the two
+synthesized netlists, and finds a drop that ignores ``skip_empty``
 different (``make eco1_tie_proof``, ``eco1_tie_proof_case``). A functional
 check after the cone and fill stages proves every endpoint of the ECO'd
 netlist equal to the ECO synthesis, and sign-off's ``equiv`` and ``rtl``

@@ -117,7 +117,8 @@ Target                    Checks                            Bad input
 ``eco1_check_cases``      every endpoint equal to the ECO   a new AND gate made an OR; two inputs swapped
                           synthesis; the plan               in the ECO netlist
 ``eco1_tie_proof``        patched RTL with ``skip_empty``   a drop that ignores ``skip_empty``
-                          tied low equals release 1.1's     (``eco1_tie_proof_case``)
+                          tied low equals release 1.1's,    (``eco1_tie_proof_case``)
+                          register by register
 ``eco1_cover``            three cover points of the drop    ``skip_empty`` tied low (``eco1_cover_case``)
 ``eco1_bench_cases``      the latency bound at bit 12 = 1,  one RTL fault each, run in the part that holds
                           bit 12 read-back, mid-release     the check (``tb/README.rst``, section 6.3)
@@ -139,9 +140,10 @@ nor that part, so each proof reads the same input in the copy as in
 release 1.1. ``make eco1_mutant_proofs`` proved all three equivalent on
 the copy at commit c0e9449, in 4.4 minutes.
 
-The tie-off proof leaves the registers free rather than paired one to one,
-because the checker decided neither paired mode within its budget. It
-shows that the tied netlist acts as some power-up of each reference, and
-ties release 1.1 and the tied copy through one netlist. The registers that
-synthesis drops after the tie (bits 12 to 14 of the control crossing,
-among others) are listed in its log but not checked.
+The tie-off proof synthesizes the tied copy and release 1.1's RTL alike and
+proves the two netlists equal register by register, in the checker's
+strict paired claim (11,043 register bits each). Each netlist is proved
+equal to its own RTL with free registers, as in the block's own
+equivalence check, so the register-by-register claim stands between the
+netlists. Both syntheses drop the same 21 register bits (bits 12 to 14 of
+the control crossing, among others), which the script lists and compares.
