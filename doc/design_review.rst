@@ -175,7 +175,7 @@ fix and the test, proof or run that covers it.
      - With ``skip_empty`` at 1 and positions 0 to 2 empty, the first writeback comes nine cycles after the request, over the limit of 8
      - minor
      - The latency target is stated at ``skip_empty`` 0; at 1 it is 6 cycles plus the number of leading empty lines (interface 5.2)
-     - ``+test=eco_lines`` (part ``eco_latency``); the workload run's latency figure at 0
+     - ``+test=eco_lines`` (part ``eco_latency``), whose bound fails on fault ``drop_holds_issue`` (``make eco1_bench_cases``); the workload run's latency figure at 0
 
 The review also rechecked, without a fault, the setup of the zero test,
 the instance ceiling (about 200 cells on 51,590), limit 1 with every line

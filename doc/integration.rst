@@ -338,7 +338,8 @@ fully support.
 
 Release 1.2 is release 1.1 with ECO 1, a functional ECO on release 1.1's
 routed database. It makes control bit 12 ``skip_empty`` (interface
-specification, section 5.5). Its views come from
+specification, section 5.5). It was signed off with the release bars in
+run R16, from commit 4340ae8. Its views come from
 ``build/conilon_dbt_eco1/11_final.odb`` and are written by ``make
 signoff``, which builds release 1.1's database first and runs the ECO on
 it.
@@ -384,9 +385,9 @@ output pin's capacitance changed by more than 0.25 fF.
 
 The clock insertion delays of section 6.1 are unchanged within 0.1 ps
 (``check_clock`` on the ECO's views), and the port budgets of section 6.2
-hold. The setup margin at SS fell from +144.6 ps (R11) to +40.9 ps (R14),
-on paths from ``wb_ready`` into the queue's count. Hold at FF is +8.9 ps
-(R14). The workload's power is 54.92 mW with ``skip_empty`` at 0 and 54.77
+hold. The setup margin at SS fell from +144.6 ps (R11) to +40.9 ps (R14,
+R16), on paths from ``wb_ready`` into the queue's count. Hold at FF is
++8.9 ps (R14, R16). The workload's power is 54.92 mW with ``skip_empty`` at 0 and 54.77
 mW with it at 1 (R14), against 54.87 mW for release 1.1.
 
 The two restored registers lengthen one chain of each clock by one flop.

@@ -40,6 +40,7 @@ R12   release 1.1      6483713     +144.6   0       +8.6  --       0     19,132 
 R13   ECO 1 final      e94d9b1     +27.6    0       +9.3  --       0     --        ``r13_eco1_build.rst``
 R14   ECO 1 sign-off   see record  +40.9    0       +8.9  --       0     19,144    ``r14_eco1_signoff.rst``
 R15   ECO 1 record     aafdd30     +40.9    0       +8.9  --       0     19,144    ``r15_eco1_record.rst``
+R16   release 1.2      4340ae8     +40.9    0       +8.9  --       0     19,144    ``r16_eco1_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is

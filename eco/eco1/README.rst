@@ -87,8 +87,8 @@ were set before the sign-off command first judged an ECO layout.
 4 Results
 =========
 
-The ECO's figures from sign-off's ``frozen`` check (runs R13 and R14) are
-given below against their bounds.
+The ECO's figures from sign-off's ``frozen`` check (runs R13 and R14,
+repeated in R15 and R16) are given below against their bounds.
 
 =============== ====== =======
 Figure          Value  Bound

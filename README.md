@@ -10,7 +10,7 @@ M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 ![Routed layout of conilon_dbt after ECO 1](doc/figures/routed_eco1.png)
 
 The picture shows the routed block of release 1.2, release 1.1 with ECO 1
-(run R13, rebuilt identically in R15 from commit aafdd30): the SRAM row in
+(run R13, rebuilt identically in R15 and R16): the SRAM row in
 mirrored pairs along the north edge with the mask-bank logic in the four
 channels, the logic below it, the supply grid from M3 to the M7 supply
 stripes, and the clock tree. Signal wiring is hidden. It was drawn by
@@ -20,22 +20,22 @@ two do not differ.
 
 ## Status
 
-Release 1.2 (ECO 1) is not yet released. ECO 1 makes control bit 12
-`skip_empty`: lines whose mask is empty are then cleared without a
-writeback (interface specification, section 5.5). It is a functional ECO
-on release 1.1's routed database (`eco/eco1/`): 230 cells added, 99
-removed, none moved or resized, 1,341 nets rerouted, with ports, pins,
-outline and clock tree kept. `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of commit aafdd30 (run R15) ended in SIGNOFF PASS for
-`signoff/conilon_dbt_eco1.toml`, 30 checks passed with the locked limits,
-the ECO's goals and 8 of 8 faults, and its figures are in
-`runs/signoff.csv`. Every project check passed on that build, but the
-make target marked its checks step failed on a rule of the Makefile
-itself, which named a release stage that the ECO folder lacks (fixed in
-857b690, see `runs/r15_eco1_record.rst`). The run with
-`SIGNOFF_ARGS=--release` has not been made, so release 1.2 is not signed
-off with the release bars. Setup at SS is +40.9 ps, against +144.6 ps in
-release 1.1.
+Release 1.2 (ECO 1): the block is signed off. `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 4340ae8, with the
+locked limits beside it (run R16), ended in SIGNOFF PASS for
+`signoff/conilon_dbt_eco1.toml` with the release bars: 31 checks passed,
+among them `lock`, `frozen` (ports, pins, pin order, outline and clock
+tree kept), `goals`, `faults` (8 of 8 caught) and `record` (the figures
+that run R15 recorded from commit aafdd30), and nothing was pending. Every
+project check of the target passed on the same build. Commits after
+4340ae8 change documents only.
+
+ECO 1 makes control bit 12 `skip_empty`: lines whose mask is empty are
+then cleared without a writeback (interface specification, section 5.5).
+It is a functional ECO on release 1.1's routed database (`eco/eco1/`):
+230 cells added, 99 removed, none moved or resized, 1,341 nets rerouted.
+Setup at SS is +40.9 ps, against +144.6 ps in release 1.1, because the
+queue count now sums three events behind `wb_ready` (`runs/r15_eco1_record.rst`).
 
 `make signoff_release_1_1` still signs off release 1.1 alone.
 
@@ -63,29 +63,32 @@ Release 1.0 stays signed off and buildable: `make signoff
 SIGNOFF_ARGS=--release` from a clean clone of commit 3ecce7b (run R07)
 ended in SIGNOFF PASS with 30 checks passed and nothing pending.
 
-The RTL is frozen at commit a5aa765, with the outline fixed (die 243.00 x
+Release 1.1's RTL is frozen at commit a5aa765, and ECO 1 changes it only
+by patch, with the outline fixed (die 243.00 x
 162.00 um, core 236.52 x 157.68 um), which the locked limits hold as a
 goal. The hand-off views and their checks are listed in
 `doc/integration.rst`.
 
 The mutants check draws three survivors (26, 28 and 30), which pass its
 bars. All three are proved equivalent to the RTL (`make mutant_proofs`,
-`tb/README.rst`), so no test at the ports can catch them. The hold margin
-at the fast corner is small (+8.6 ps).
+`tb/README.rst`) and to ECO 1's patched RTL (`make eco1_mutant_proofs`),
+so no test at the ports can catch them. The hold margin at the fast corner
+is small (+8.6 ps in release 1.1, +8.9 ps in release 1.2).
 
 ## Targets and results
 
 The table compares release 1.0 (run R07, commit 3ecce7b), release 1.1
 (run R11, commit 82cc014, whose layout run R12 rebuilt identically from
-commit 6483713) and release 1.2 (run R15, commit aafdd30, not yet run with
-the release bars), each from `make signoff` on a clean clone.
+commit 6483713) and release 1.2 (run R15, commit aafdd30, whose layouts
+run R16 rebuilt identically from commit 4340ae8), each from `make signoff`
+on a clean clone.
 Timing is with extracted parasitics and 5% OCV. The drain, latency and
 intake figures come from the testbench's workload run. The IR drop and
 every path into or out of an SRAM are estimates, because the SRAMs are
 abstract: they rest on an estimated 3 mW an SRAM and on a typical-only
 timing view with a 10% derate.
 
-| Target | Limit | Release 1.0 (R07) | Release 1.1 (R11, R12) | Release 1.2 (R15) | Source |
+| Target | Limit | Release 1.0 (R07) | Release 1.1 (R11, R12) | Release 1.2 (R15, R16) | Source |
 |---|---|---|---|---|---|
 | Clock | 850 MHz (1.176 ns) | met in func and shift | met in func and shift | met in func and shift | sign-off slack |
 | Setup at SS, 0.63 V, 100 C | slack >= 0 | +67.8 ps (func), +963 ps (shift) | +144.6 ps (func), +933 ps (shift) | +40.9 ps (func), +933 ps (shift) | sign-off slack |
@@ -121,11 +124,11 @@ layer. An excerpt is given below for release 1.0 (R07) and release 1.2
 | V6 | 19,310 | 45,710 | 21,395 | 47,795 |
 | M8, M9, V7, V8 | none | none | none | none |
 
-ECO 1's own figures, from sign-off's `frozen` check in R15, are given
+ECO 1's own figures, from sign-off's `frozen` check in R15 and R16, are given
 below with the bounds that `eco/eco1/README.rst` derives from the patch's
 synthesized size.
 
-| Figure | R15 | Bound |
+| Figure | R15, R16 | Bound |
 |---|---|---|
 | Cells added | 230 | 1,233 |
 | Cells removed | 99 | 642 |
@@ -202,5 +205,7 @@ runs the checks of every landing and prints `N passed, M failed`:
    patched bench must fail on (`tb/README.rst`, section 6.3).
 
 The ECO configuration's coverage and mutants run only in `make signoff`.
-CI took 19 minutes with step 6 (6 minutes of it), and release 1.1's
-coverage and mutants in step 1 suggest that they would add several more.
+A run of `.ci/run` on a clean clone of commit 6bf8dce, beside a sign-off
+run, took 20 minutes, 7 of them in step 6 and 5 s in step 7. Release 1.1's
+coverage and mutants in step 1 suggest that the ECO configuration's would
+add several more.
