@@ -26,7 +26,9 @@ This specification describes release 1.2, which is release 1.1 with ECO 1.
 ECO 1 lets software stop the writeback of lines whose mask is empty (control
 bit 12, section 5.5). With that bit at 0, its reset value, release 1.2
 behaves exactly as release 1.1 at every port and in every cycle. In release
-1.1, bit 12 is spare and such lines are always written back.
+1.1, bit 12 is spare and such lines are always written back. Release 1.2
+was signed off from commit 4340ae8 (run R16), and release 1.1 from commit
+6483713 (run R12).
 
 2 Ports
 =======
