@@ -205,7 +205,7 @@ runs the checks of every landing and prints `N passed, M failed`:
    patched bench must fail on (`tb/README.rst`, section 6.3).
 
 The ECO configuration's coverage and mutants run only in `make signoff`.
-A run of `.ci/run` on a clean clone of commit 6bf8dce, beside a sign-off
-run, took 20 minutes, 7 of them in step 6 and 5 s in step 7. Release 1.1's
+A run of `.ci/run` on a clean clone of commit 3e6440f took 17 minutes,
+7 of them in step 6 and 3 s in step 7. Release 1.1's
 coverage and mutants in step 1 suggest that the ECO configuration's would
 add several more.
