@@ -15,6 +15,9 @@ include model/model.mk
 .DEFAULT_GOAL := all
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# A grade builds its own patched copy of the RTL in this flow
+SYNTH_FILES ?= $(RTL_FILES)
 CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # ----------------------------------------------------------------------------
@@ -27,8 +30,13 @@ CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c i
 # redone when the content of its inputs changes: its stamp holds a hash of
 # them and is rewritten only when that hash changes.
 
+# A grade's build names its constraints and stage settings (flow/settings.tcl)
+FLOW_GRADE   ?=
+GRADE_INPUTS := $(if $(FLOW_GRADE),$(sort $(wildcard constraints/$(FLOW_GRADE)/*.sdc flow/$(FLOW_GRADE)/*.tcl)))
+export FLOW_GRADE
+
 TECH_FILES := $(addprefix $(OUT)/tech/,asap7_tech_m7.lef setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl)
-LAYOUT_INPUTS := flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(TECH_FILES)
+LAYOUT_INPUTS := flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(TECH_FILES) $(GRADE_INPUTS)
 KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # $(call hash_inputs): hash of every prerequisite but FORCE, and tool versions
@@ -66,12 +74,12 @@ $(TECH_FILES): $(OUT)/tech/derive_tech.log ;
 
 synth: $(OUT)/1_synth.v
 
-$(OUT)/stamps/synth.sha256: design.json $(RTL_FILES) tools/synth.tcl $(LAYOUT_INPUTS) FORCE
+$(OUT)/stamps/synth.sha256: design.json $(SYNTH_FILES) tools/synth.tcl $(LAYOUT_INPUTS) FORCE
 	$(hash_inputs)
 
 $(OUT)/1_synth.v: $(OUT)/stamps/synth.sha256
 	@mkdir -p $(OUT)/logs
-	$(SYNTH_RUN) $(RTL_FILES) 2>&1 | tee $(OUT)/logs/1_synth.log
+	$(SYNTH_RUN) $(SYNTH_FILES) 2>&1 | tee $(OUT)/logs/1_synth.log
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -290,12 +298,12 @@ $(EQUIV_DIR)/in/netlist.v: $(EQUIV_DB) scripts/write_netlist.tcl
 	  $(call LAYOUT_RUN,scripts/write_netlist.tcl) 2>&1 | tee $(OUT)/logs/$(notdir $(<:.odb=))_netlist.log
 
 # The check refuses paths through a symbolic link, and build/ is one
-$(EQUIV_DIR)/passed: $(EQUIV_DIR)/in/netlist.v $(OUT)/1_synth.v design.json $(RTL_FILES) \
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/in/netlist.v $(OUT)/1_synth.v design.json $(SYNTH_FILES) \
                      tools/equiv.tcl tools/equiv.yaml
 	@rm -f $@
 	EQUIV_DIR=$$(readlink -f $(EQUIV_DIR)) EQUIV_STAGES=$$(readlink -f $(OUT)/1_synth_stages) \
 	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_CONSTANTS="$(SCAN_HOLD)" REMOVED_PORTS="$(SCAN_OUTPUTS)" \
-	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_RUN) $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/equiv.log
+	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_RUN) $(SYNTH_FILES) 2>&1 | tee $(EQUIV_DIR)/equiv.log
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -489,3 +497,4 @@ clean:
 # ----------------------------------------------------------------------------
 
 include eco/eco1/eco1.mk
+include grade/g1000/g1000.mk

@@ -44,6 +44,17 @@ set design_top conilon_dbt
 set sdc_func   [file join $project_root constraints func.sdc]
 set sdc_shift  [file join $project_root constraints shift.sdc]
 
+# A grade of the block (FLOW_GRADE, such as g1000) takes its constraints from
+# constraints/<grade>/ and its stage settings from flow/<grade>/. Release
+# builds leave it unset.
+if {[info exists env(FLOW_GRADE)] && $env(FLOW_GRADE) ne ""} {
+  set flow_grade $env(FLOW_GRADE)
+  set sdc_func   [file join $project_root constraints $flow_grade func.sdc]
+  set sdc_shift  [file join $project_root constraints $flow_grade shift.sdc]
+} else {
+  set flow_grade ""
+}
+
 # Stages time func.sdc with the scan enable free, so that setup and hold
 # repair also cover the scan-in paths of shift mode (see func.sdc).
 set ::scan_en_free 1

@@ -1,0 +1,97 @@
+# ============================================================================
+# g1000.mk : 1 GHz grade sources, build and checks
+# ============================================================================
+
+G1000_OUT  ?= build/conilon_dbt_g1000
+G1000_SRC  := $(G1000_OUT)/src
+G1000_DIR  := grade/g1000
+G1000_TOML := signoff/conilon_dbt_g1000.toml
+
+G1000_RTL_FILES := $(addprefix $(G1000_SRC)/,$(RTL_FILES))
+
+.PHONY: g1000_rtl g1000_src g1000_synth g1000_place g1000_route g1000_final g1000_views g1000_equiv \
+        g1000_checks g1000_fault_floorplan rebuild_releases
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# The grade's patch goes on a copy of release 1.2's patched RTL, under the
+# build folder. The bench and model stay release 1.2's copies.
+g1000_rtl: $(G1000_SRC)/rtl/patched
+g1000_src: $(G1000_OUT)/design.json
+
+$(G1000_OUT)/stamps/rtl.sha256: $(ECO_RTL_FILES) $(G1000_DIR)/rtl.patch FORCE
+	$(hash_inputs)
+
+$(G1000_SRC)/rtl/patched: $(G1000_OUT)/stamps/rtl.sha256
+	test -s $(G1000_DIR)/rtl.patch
+	rm -rf $(G1000_SRC)/rtl && mkdir -p $(G1000_SRC)
+	cp -r $(ECO_SRC)/rtl $(G1000_SRC)/
+	rm -f $(G1000_SRC)/rtl/patched
+	patch -p1 -s -d $(G1000_SRC) < $(G1000_DIR)/rtl.patch
+	touch $@
+
+$(G1000_RTL_FILES): $(G1000_SRC)/rtl/patched ;
+
+$(G1000_OUT)/design.json: $(ECO_OUT)/design.json $(G1000_SRC)/rtl/patched $(G1000_DIR)/design_json.py
+	python3 $(G1000_DIR)/design_json.py --design $(ECO_OUT)/design.json --eco-src $(ECO_SRC) \
+	  --src $(G1000_SRC) --clock clk=1.000 --sdc constraints/g1000/func.sdc --out $@
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The release flow runs in the grade's build folder on the patched copy, with
+# the grade's constraints and stage settings
+G1000_MAKE = $(MAKE) OUT=$(G1000_OUT) THREADS=$(THREADS) FLOW_GRADE=g1000 SYNTH_FILES="$(G1000_RTL_FILES)"
+
+g1000_synth g1000_place g1000_route g1000_final g1000_views g1000_equiv: g1000_src
+	+$(G1000_MAKE) $(patsubst g1000_%,%,$@)
+
+# Fault build of the crossings check: the floorplan of the resynthesized
+# patched netlist stands in for the final layout
+g1000_fault_floorplan: g1000_src
+	+$(G1000_MAKE) floorplan THREADS=1
+	cp $(G1000_OUT)/2_floorplan.def $(G1000_OUT)/11_final.def
+
+# ----------------------------------------------------------------------------
+# Project checks of the grade
+# ----------------------------------------------------------------------------
+
+# The release flow's checks in the grade's build folder, and its abstract and
+# timing views against release 1.1's
+G1000_VIEW_CORNERS := slow fast typ
+G1000_VIEWS_REPORT := $(G1000_OUT)/reports/compare_views.txt
+
+g1000_checks: g1000_views
+	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS)
+	python3 scripts/compare_views.py --lef-old $(OUT)/11_final.lef --lef-new $(G1000_OUT)/11_final.lef \
+	  $(foreach corner,$(G1000_VIEW_CORNERS),--lib-old $(OUT)/11_final_$(corner).lib \
+	  --lib-new $(G1000_OUT)/11_final_$(corner).lib) | tee $(G1000_VIEWS_REPORT)
+	+$(G1000_MAKE) -k layout_checks check_cases scan_shift xcheck equiv check_views check_views_cases \
+	  check_abstract check_abstract_cases XCHECK_FILES="$(G1000_RTL_FILES)" XCHECK_NETLIST=$(G1000_OUT)/11_final.v \
+	  EQUIV_DB=$(G1000_OUT)/11_final.odb
+
+# ----------------------------------------------------------------------------
+# Releases 1.1 and 1.2 after a change of a shared flow script
+# ----------------------------------------------------------------------------
+
+# Both routed DEFs are rebuilt and must equal those of runs R11 and R13 byte
+# for byte
+RELEASE_1_1_DEF_SHA256 := ded1956d077efcc8695b23855a51b9e6646eefac0fb240e7c029af4bab898f64
+RELEASE_1_2_DEF_SHA256 := 7889c16f929d1af5521b711dcd3a6cc4a7b2a895b4f0c2e49363d591d2b490c5
+REBUILD_REPORT         := $(G1000_OUT)/reports/rebuild_releases.txt
+
+rebuild_releases:
+	+$(MAKE) final OUT=$(OUT) THREADS=$(THREADS)
+	+$(MAKE) eco1_src eco1 eco1_views OUT=$(OUT) THREADS=$(THREADS)
+	@mkdir -p $(dir $(REBUILD_REPORT))
+	@for pair in "release 1.1:$(OUT)/11_final.def:$(RELEASE_1_1_DEF_SHA256)" \
+	            "release 1.2:$(ECO_OUT)/11_final.def:$(RELEASE_1_2_DEF_SHA256)"; do \
+	  IFS=: read -r release def expected <<< "$$pair"; \
+	  actual=$$(sha256sum $$def | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "$$release: $$def sha256 $$actual, identical"; \
+	  else echo "$$release: $$def sha256 $$actual, expected $$expected: DIFFERENT"; status=1; fi; \
+	done | tee $(REBUILD_REPORT); \
+	! grep -q DIFFERENT $(REBUILD_REPORT)
