@@ -498,3 +498,4 @@ clean:
 
 include eco/eco1/eco1.mk
 include grade/g1000/g1000.mk
+include tools/g1000_proof.mk
