@@ -48,7 +48,7 @@ endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
         cts route eco final views check_views check_views_cases picture layout_checks check_cases check_layout equiv signoff \
-        signoff_release_1_1 ci clean
+        signoff_release_1_1 signoff_release_1_2 ci ci_releases clean
 
 all: place
 
@@ -329,6 +329,24 @@ endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
+	$(call ci_step,1_g1000_rtl,$(MAKE) g1000_src OUT=$(OUT) THREADS=$(THREADS) && \
+	  $(G1000_SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/g1000_rtl) \
+	$(call ci_step,2_g1000_layout,$(MAKE) g1000_place OUT=$(OUT) THREADS=$(THREADS) && \
+	  $(G1000_MAKE) check_layout) \
+	$(call ci_step,3_g1000_equiv,$(G1000_MAKE) equiv -o $(G1000_OUT)/7_place.odb) \
+	$(call ci_step,4_g1000_early,$(G1000_SIGNOFF) --early $(G1000_OUT)/7_place.def --out $(CI_DIR)/g1000_early) \
+	$(call ci_step,5_g1000_floorplan,START_DEF=$(G1000_OUT)/4_scan_swap.def PLACED_DEF=$(G1000_OUT)/7_place.def \
+	  OUT=$(G1000_OUT) FLOW_GRADE=g1000 openroad -no_init -exit scripts/check_floorplan.tcl) \
+	$(call ci_step,6_g1000_rtl_proof,$(MAKE) g1000_rtl_proof OUT=$(OUT) THREADS=$(THREADS)) \
+	$(call ci_step,7_eco1_bench_cases,$(MAKE) eco1_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Release 1.1's and ECO 1's steps, which CI ran until the grade took its time
+ci_releases: CI_DIR = $(OUT)/ci_releases
+ci_releases:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
 	$(call ci_step,1_rtl_signoff,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  --out $(CI_DIR)/rtl_signoff) \
 	$(call ci_step,2_layout,$(MAKE) place check_layout OUT=$(OUT) THREADS=$(THREADS)) \
@@ -338,7 +356,6 @@ ci:
 	  openroad -no_init -exit scripts/check_floorplan.tcl) \
 	$(call ci_step,6_eco1_signoff,$(MAKE) eco1_src OUT=$(OUT) THREADS=$(THREADS) && \
 	  $(ECO_SIGNOFF) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/eco1_signoff) \
-	$(call ci_step,7_eco1_bench_cases,$(MAKE) eco1_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -456,11 +473,26 @@ SIGNOFF_ARGS ?=
 DRY_RUN     := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff_log  = $(if $(DRY_RUN),/dev/null,$(1)/$(2))
 
+# The 1 GHz grade: its build and views, the project's checks on them, the
+# rebuild of releases 1.1 and 1.2, then the grade's sign-off
+G1000_SIGNOFF     = signoff run $(G1000_TOML) -j $(THREADS)
+G1000_SIGNOFF_DIR = $(G1000_OUT)/signoff_run
+
+signoff:
+	@mkdir -p $(G1000_SIGNOFF_DIR) && rm -f $(G1000_SIGNOFF_DIR)/failed
+	+$(MAKE) g1000_views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),build.log) \
+	  || echo views >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
+	+$(MAKE) -k g1000_checks g1000_rtl_proof g1000_rtl_proof_case rebuild_releases OUT=$(OUT) THREADS=$(THREADS) 2>&1 \
+	  | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),checks.log) || echo checks >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
+	$(G1000_SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),signoff.log) \
+	  || echo signoff >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
+	@if test -e $(G1000_SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(G1000_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
+
 # Release 1.2 (ECO 1): release 1.1's database, the ECO on it, the ECO'd
 # block's views and the project's checks on them, then the ECO's sign-off
 ECO_SIGNOFF_DIR = $(ECO_OUT)/signoff_run
 
-signoff:
+signoff_release_1_2:
 	@mkdir -p $(ECO_SIGNOFF_DIR) && rm -f $(ECO_SIGNOFF_DIR)/failed
 	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(ECO_SIGNOFF_DIR),build.log) \
 	  || echo views >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
@@ -470,7 +502,7 @@ signoff:
 	  || echo checks >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
 	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,$(ECO_SIGNOFF_DIR),signoff.log) \
 	  || echo signoff >> $(call signoff_log,$(ECO_SIGNOFF_DIR),failed)
-	@if test -e $(ECO_SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(ECO_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
+	@if test -e $(ECO_SIGNOFF_DIR)/failed; then echo "make signoff_release_1_2: failed steps: $$(cat $(ECO_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
 
 # Release 1.1 alone, as it was signed off
 signoff_release_1_1:

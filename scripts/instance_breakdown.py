@@ -502,6 +502,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"),
                         help="kit folder holding lef/ (default: the ASAP7 kit under FLOW_HOME)")
+    parser.add_argument("--max-placed", type=int,
+                        help="ceiling on placed instances without fill; a count above it fails")
     args = parser.parse_intermixed_args()
 
     def_file = args.def_file or os.path.join(args.build, "11_final.def")
@@ -606,8 +608,12 @@ def main():
     if power:
         out.extend(power_tables(by_class, report))
 
+    if args.max_placed is not None:
+        verdict = "PASS" if placed_count <= args.max_placed else "FAIL"
+        out.append(f"Placed instances without fill: {placed_count:,} of at most {args.max_placed:,}: {verdict}")
+
     print("\n".join(out))
-    return 0
+    return 0 if args.max_placed is None or placed_count <= args.max_placed else 1
 
 
 def power_tables(by_class, report):

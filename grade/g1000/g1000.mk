@@ -10,7 +10,8 @@ G1000_TOML := signoff/conilon_dbt_g1000.toml
 G1000_RTL_FILES := $(addprefix $(G1000_SRC)/,$(RTL_FILES))
 
 .PHONY: g1000_rtl g1000_src g1000_synth g1000_place g1000_route g1000_final g1000_views g1000_equiv \
-        g1000_checks g1000_fault_floorplan rebuild_releases
+        g1000_checks g1000_instances g1000_compare_views g1000_flow_checks g1000_fault_floorplan g1000_watch \
+        g1000_watch_case rebuild_releases
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -46,8 +47,44 @@ $(G1000_OUT)/design.json: $(ECO_OUT)/design.json $(G1000_SRC)/rtl/patched $(G100
 # the grade's constraints and stage settings
 G1000_MAKE = $(MAKE) OUT=$(G1000_OUT) THREADS=$(THREADS) FLOW_GRADE=g1000 SYNTH_FILES="$(G1000_RTL_FILES)"
 
-g1000_synth g1000_place g1000_route g1000_final g1000_views g1000_equiv: g1000_src
+g1000_synth g1000_route g1000_final g1000_views g1000_equiv: g1000_src
 	+$(G1000_MAKE) $(patsubst g1000_%,%,$@)
+
+# Every placement reports its instances by class, where each unit stands and
+# the watched paths
+g1000_place: g1000_src
+	+$(G1000_MAKE) place
+	+$(MAKE) g1000_watch OUT=$(OUT) THREADS=$(THREADS)
+	python3 scripts/instance_breakdown.py $(G1000_OUT) --def $(G1000_OUT)/7_place.def \
+	  | tee $(G1000_OUT)/reports/instance_breakdown_7_place.txt
+	python3 scripts/unit_positions.py --def $(G1000_OUT)/7_place.def | tee $(G1000_OUT)/reports/unit_positions_7_place.txt
+
+# Setup slack of the watched paths, at placement unless WATCH_DB names a later
+# database. A row that finds no path fails, which the case shows on a copy of
+# the list with one register renamed.
+WATCH_DB    ?= $(G1000_OUT)/7_place.odb
+WATCH_LIST  ?= $(G1000_DIR)/watch_list.tcl
+WATCH_STAGE  = $(basename $(notdir $(WATCH_DB)))
+
+# $(call watch_run,LIST,REPORT)
+define watch_run
+IN_DB=$(WATCH_DB) WATCH_LIST=$(1) WATCH_REPORT=$(2) FLOW_GRADE=g1000 \
+  $(let OUT,$(G1000_OUT),$(call LAYOUT_RUN,scripts/watch_list.tcl))
+endef
+
+g1000_watch: scripts/watch_list.tcl $(WATCH_LIST)
+	@mkdir -p $(G1000_OUT)/reports $(G1000_OUT)/logs
+	$(call watch_run,$(WATCH_LIST),$(G1000_OUT)/reports/watch_list_$(WATCH_STAGE).txt) \
+	  > $(G1000_OUT)/logs/watch_list_$(WATCH_STAGE).log 2>&1
+	head -n 11 $(G1000_OUT)/reports/watch_list_$(WATCH_STAGE).txt
+
+g1000_watch_case: scripts/watch_list.tcl $(WATCH_LIST)
+	@mkdir -p $(G1000_OUT)/watch_case
+	sed 's/u_ack.issue_ok\*/u_ack.issue_ok_renamed*/' $(WATCH_LIST) > $(G1000_OUT)/watch_case/renamed.tcl
+	! cmp -s $(WATCH_LIST) $(G1000_OUT)/watch_case/renamed.tcl
+	$(call expect_fail,$(call watch_run,$(G1000_OUT)/watch_case/renamed.tcl,$(G1000_OUT)/watch_case/renamed.txt) \
+	  > $(G1000_OUT)/watch_case/renamed.log 2>&1)
+	grep '^acknowledgment total to issue_ok  *none  no timed path' $(G1000_OUT)/watch_case/renamed.txt
 
 # Fault build of the crossings check: the floorplan of the resynthesized
 # patched netlist stands in for the final layout
@@ -59,16 +96,32 @@ g1000_fault_floorplan: g1000_src
 # Project checks of the grade
 # ----------------------------------------------------------------------------
 
-# The release flow's checks in the grade's build folder, and its abstract and
-# timing views against release 1.1's
+# The release flow's checks in the grade's build folder, the instance count
+# against the plan's ceiling, and the abstract and timing views against
+# release 1.1's. Each runs, also after another failed (make -k).
+g1000_checks: g1000_instances g1000_compare_views g1000_flow_checks g1000_watch_case
+
+# The plan's ceiling on placed instances without fill: 48,000 plus 15%. The
+# count must also fail a ceiling of one.
+G1000_CEILING := 55200
+
+g1000_instances: g1000_views
+	@mkdir -p $(G1000_OUT)/reports
+	python3 scripts/instance_breakdown.py $(G1000_OUT) --max-placed $(G1000_CEILING) \
+	  | tee $(G1000_OUT)/reports/instance_breakdown.txt
+	$(call expect_fail,python3 scripts/instance_breakdown.py $(G1000_OUT) --max-placed 1 > /dev/null)
+	python3 scripts/unit_positions.py --def $(G1000_OUT)/11_final.def | tee $(G1000_OUT)/reports/unit_positions.txt
+
 G1000_VIEW_CORNERS := slow fast typ
 G1000_VIEWS_REPORT := $(G1000_OUT)/reports/compare_views.txt
 
-g1000_checks: g1000_views
+g1000_compare_views: g1000_views
 	+$(MAKE) views OUT=$(OUT) THREADS=$(THREADS)
 	python3 scripts/compare_views.py --lef-old $(OUT)/11_final.lef --lef-new $(G1000_OUT)/11_final.lef \
 	  $(foreach corner,$(G1000_VIEW_CORNERS),--lib-old $(OUT)/11_final_$(corner).lib \
 	  --lib-new $(G1000_OUT)/11_final_$(corner).lib) | tee $(G1000_VIEWS_REPORT)
+
+g1000_flow_checks: g1000_views
 	+$(G1000_MAKE) -k layout_checks check_cases scan_shift xcheck equiv check_views check_views_cases \
 	  check_abstract check_abstract_cases XCHECK_FILES="$(G1000_RTL_FILES)" XCHECK_NETLIST=$(G1000_OUT)/11_final.v \
 	  EQUIV_DB=$(G1000_OUT)/11_final.odb
