@@ -72,6 +72,20 @@ eco1_mutant_proofs: eco1_rtl
 	  $(ECO1_MUTANT_PROOF_RUN) $$mutant $(ECO_RTL_FILES) 2>&1 | tee $(ECO1_MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
 	done; exit $$status
 
+# 1 GHz grade: the same proofs on the grade's copy, whose bitmap and scanner
+# are release 1.2's
+G1000_MUTANT_PROOF_DIR = $(G1000_OUT)/mutant_proofs
+G1000_MUTANT_PROOF_RUN = OUT=$(OUT) THREADS=$(MUTANT_PROOF_THREADS) PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) \
+  PROOF_DIR=$$(readlink -f $(G1000_MUTANT_PROOF_DIR)) tclsh tools/mutant_proofs/prove.tcl
+
+.PHONY: g1000_mutant_proofs
+
+g1000_mutant_proofs: g1000_rtl
+	@mkdir -p $(G1000_MUTANT_PROOF_DIR)
+	@status=0; for mutant in $(MUTANT_PROOFS); do \
+	  $(G1000_MUTANT_PROOF_RUN) $$mutant $(G1000_RTL_FILES) 2>&1 | tee $(G1000_MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
+	done; exit $$status
+
 # ECO 1 tie-off proof: tools/eco1_proof.tcl ties skip_empty low in a copy of
 # the patched RTL, synthesizes it and release 1.1's RTL alike, proves each
 # netlist equal to its RTL, the two netlists equal register by register, and
