@@ -32,8 +32,9 @@ CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c i
 
 # A grade's build names its constraints and stage settings (flow/settings.tcl)
 FLOW_GRADE   ?=
-GRADE_INPUTS := $(if $(FLOW_GRADE),$(sort $(wildcard constraints/$(FLOW_GRADE)/*.sdc flow/$(FLOW_GRADE)/*.tcl)))
-export FLOW_GRADE
+PIN_TABLE    ?=
+GRADE_INPUTS := $(if $(FLOW_GRADE),$(sort $(wildcard constraints/$(FLOW_GRADE)/*.sdc flow/$(FLOW_GRADE)/*.tcl)) $(PIN_TABLE))
+export FLOW_GRADE PIN_TABLE
 
 TECH_FILES := $(addprefix $(OUT)/tech/,asap7_tech_m7.lef setRC.tcl rcx_patterns.rules make_tracks.tcl fastroute.tcl)
 LAYOUT_INPUTS := flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(TECH_FILES) $(GRADE_INPUTS)
@@ -473,19 +474,25 @@ SIGNOFF_ARGS ?=
 DRY_RUN     := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff_log  = $(if $(DRY_RUN),/dev/null,$(1)/$(2))
 
-# The 1 GHz grade: its build and views, the project's checks on them, the
-# rebuild of releases 1.1 and 1.2, then the grade's sign-off
+# The 1 GHz grade: its build and views, then the project's checks on them
+# with the rebuild of releases 1.1 and 1.2, beside the grade's sign-off. The
+# checks write nothing that the sign-off reads, so they run in the
+# background, and the last step waits for their exit status.
 G1000_SIGNOFF     = signoff run $(G1000_TOML) -j $(THREADS)
 G1000_SIGNOFF_DIR = $(G1000_OUT)/signoff_run
 
 signoff:
-	@mkdir -p $(G1000_SIGNOFF_DIR) && rm -f $(G1000_SIGNOFF_DIR)/failed
+	@mkdir -p $(G1000_SIGNOFF_DIR) && rm -f $(G1000_SIGNOFF_DIR)/failed $(G1000_SIGNOFF_DIR)/checks.status
 	+$(MAKE) g1000_views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),build.log) \
 	  || echo views >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
-	+$(MAKE) -k g1000_checks g1000_rtl_proof g1000_rtl_proof_case rebuild_releases OUT=$(OUT) THREADS=$(THREADS) 2>&1 \
-	  | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),checks.log) || echo checks >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
+	+{ status=0; $(MAKE) -k g1000_checks g1000_mutant_proofs g1000_rtl_proof g1000_rtl_proof_case rebuild_releases \
+	  OUT=$(OUT) THREADS=$(THREADS) || status=$$?; echo $$status > $(call signoff_log,$(G1000_SIGNOFF_DIR),checks.status); } \
+	  > $(call signoff_log,$(G1000_SIGNOFF_DIR),checks.log) 2>&1 &
 	$(G1000_SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),signoff.log) \
 	  || echo signoff >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
+	@while ! test -s $(G1000_SIGNOFF_DIR)/checks.status; do sleep 10; done; \
+	tail -n 3 $(G1000_SIGNOFF_DIR)/checks.log; \
+	test "$$(cat $(G1000_SIGNOFF_DIR)/checks.status)" = 0 || echo checks >> $(G1000_SIGNOFF_DIR)/failed
 	@if test -e $(G1000_SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(G1000_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
 
 # Release 1.2 (ECO 1): release 1.1's database, the ECO on it, the ECO'd

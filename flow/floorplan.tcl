@@ -360,7 +360,41 @@ foreach bterm [$block getBTerms] {
 set east_top [expr {$row_y0 - $halo}]
 set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" $margin_y $east_top]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
+# A grade keeps release 1.1's pins, so that it drops into the same slice
+# floorplan: every pin takes the layer, shape and status of its row in
+# PIN_TABLE, written from release 1.1's floorplan by scripts/pin_table.py.
+# The through-bus pins, placed above by the same rule, must equal theirs.
+if {$flow_grade ne ""} {
+  set tech  [$db getTech]
+  set table [open $::env(PIN_TABLE)]
+  set rows  [split [string trim [read $table]] \n]
+  close $table
+  if {[llength $rows] != [llength [$block getBTerms]]} {
+    error "[llength $rows] pins in $::env(PIN_TABLE), [llength [$block getBTerms]] in the design"
+  }
+  foreach row $rows {
+    lassign [split $row \t] name layer status x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(PIN_TABLE) is not in the design"
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins]} {
+      set box [lindex [[lindex $bpins 0] getBoxes] 0]
+      set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[llength $bpins] != 1 || $shape ne [list $layer $x0 $y0 $x1 $y1]} {
+        error "pin $name is placed at $shape, release 1.1 has $layer $x0 $y0 $x1 $y1"
+      }
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+  }
+  puts "Pins taken from release 1.1: [llength $rows]"
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
+}
 
 # ------------------------------------------------------------------------------
 # Output

@@ -304,7 +304,7 @@ if {$kind eq "abstract"} {
 import json, sys
 for clock in json.load(open(sys.argv[1]))["clocks"]:
     print(clock["port"], clock["period_ns"])
-} [file join $project_root design.json]]
+} [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : [file join $project_root design.json]}]]
     foreach {port period} $clocks {
       create_clock -name $port -period [expr {1000 * $period}] [get_ports $port]
     }

@@ -10,7 +10,7 @@ G1000_TOML := signoff/conilon_dbt_g1000.toml
 G1000_RTL_FILES := $(addprefix $(G1000_SRC)/,$(RTL_FILES))
 
 .PHONY: g1000_rtl g1000_src g1000_synth g1000_place g1000_route g1000_final g1000_views g1000_equiv \
-        g1000_checks g1000_instances g1000_compare_views g1000_flow_checks g1000_fault_floorplan g1000_watch \
+        g1000_checks g1000_instances g1000_compare_views g1000_flow_checks g1000_fault_floorplan g1000_picture g1000_watch \
         g1000_watch_case rebuild_releases
 
 # ----------------------------------------------------------------------------
@@ -39,20 +39,31 @@ $(G1000_OUT)/design.json: $(ECO_OUT)/design.json $(G1000_SRC)/rtl/patched $(G100
 	python3 $(G1000_DIR)/design_json.py --design $(ECO_OUT)/design.json --eco-src $(ECO_SRC) \
 	  --src $(G1000_SRC) --clock clk=1.000 --sdc constraints/g1000/func.sdc --out $@
 
+# Release 1.1's pins, from its floorplan, which the grade's floorplan copies.
+# The release's build folder is passed down, so that a run in the grade's
+# folder reads the same table.
+G1000_RELEASE_OUT ?= $(OUT)
+G1000_PIN_TABLE   := $(G1000_OUT)/release_pins.tsv
+
+$(G1000_PIN_TABLE): $(G1000_RELEASE_OUT)/2_floorplan.odb scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $(G1000_RELEASE_OUT)/2_floorplan.def --out $@
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
 # The release flow runs in the grade's build folder on the patched copy, with
 # the grade's constraints and stage settings
-G1000_MAKE = $(MAKE) OUT=$(G1000_OUT) THREADS=$(THREADS) FLOW_GRADE=g1000 SYNTH_FILES="$(G1000_RTL_FILES)"
+G1000_MAKE = $(MAKE) OUT=$(G1000_OUT) THREADS=$(THREADS) FLOW_GRADE=g1000 SYNTH_FILES="$(G1000_RTL_FILES)" \
+  G1000_RELEASE_OUT=$(G1000_RELEASE_OUT) PIN_TABLE=$(G1000_PIN_TABLE)
 
-g1000_synth g1000_route g1000_final g1000_views g1000_equiv: g1000_src
+g1000_synth g1000_route g1000_final g1000_views g1000_equiv: g1000_src $(G1000_PIN_TABLE)
 	+$(G1000_MAKE) $(patsubst g1000_%,%,$@)
 
 # Every placement reports its instances by class, where each unit stands and
 # the watched paths
-g1000_place: g1000_src
+g1000_place: g1000_src $(G1000_PIN_TABLE)
 	+$(G1000_MAKE) place
 	+$(MAKE) g1000_watch OUT=$(OUT) THREADS=$(THREADS)
 	python3 scripts/instance_breakdown.py $(G1000_OUT) --def $(G1000_OUT)/7_place.def \
@@ -86,9 +97,13 @@ g1000_watch_case: scripts/watch_list.tcl $(WATCH_LIST)
 	  > $(G1000_OUT)/watch_case/renamed.log 2>&1)
 	grep '^acknowledgment total to issue_ok  *none  no timed path' $(G1000_OUT)/watch_case/renamed.txt
 
+# Picture of the grade's routed block
+g1000_picture: g1000_views
+	+$(G1000_MAKE) picture
+
 # Fault build of the crossings check: the floorplan of the resynthesized
 # patched netlist stands in for the final layout
-g1000_fault_floorplan: g1000_src
+g1000_fault_floorplan: g1000_src $(G1000_PIN_TABLE)
 	+$(G1000_MAKE) floorplan THREADS=1
 	cp $(G1000_OUT)/2_floorplan.def $(G1000_OUT)/11_final.def
 
@@ -121,10 +136,13 @@ g1000_compare_views: g1000_views
 	  $(foreach corner,$(G1000_VIEW_CORNERS),--lib-old $(OUT)/11_final_$(corner).lib \
 	  --lib-new $(G1000_OUT)/11_final_$(corner).lib) | tee $(G1000_VIEWS_REPORT)
 
+# The equivalence check reads the routed database ahead of the final stage,
+# since it writes the netlist beside the database that it reads. The views'
+# read-back takes the grade's clocks from its design description.
 g1000_flow_checks: g1000_views
-	+$(G1000_MAKE) -k layout_checks check_cases scan_shift xcheck equiv check_views check_views_cases \
-	  check_abstract check_abstract_cases XCHECK_FILES="$(G1000_RTL_FILES)" XCHECK_NETLIST=$(G1000_OUT)/11_final.v \
-	  EQUIV_DB=$(G1000_OUT)/11_final.odb
+	+DESIGN_JSON=$(G1000_OUT)/design.json $(G1000_MAKE) -k layout_checks check_cases scan_shift xcheck equiv \
+	  check_views check_views_cases check_abstract check_abstract_cases XCHECK_FILES="$(G1000_RTL_FILES)" \
+	  XCHECK_NETLIST=$(G1000_OUT)/11_final.v EQUIV_DB=$(G1000_OUT)/10_eco.odb
 
 # ----------------------------------------------------------------------------
 # Releases 1.1 and 1.2 after a change of a shared flow script
