@@ -180,3 +180,48 @@ fix and the test, proof or run that covers it.
 The review also rechecked, without a fault, the setup of the zero test,
 the instance ceiling (about 200 cells on 51,590), limit 1 with every line
 empty, done for a release with every line empty, and each reset alone.
+
+5 Review of the 1 GHz grade
+===========================
+
+The 1 GHz grade (plan, section 10) was reviewed against release 1.2's
+specification, RTL, constraints and run records, with the plan's budgets
+and estimates recomputed. The plan was fixed as below. The table gives each
+finding, its fix and the report, proof or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``u_ack.total[1]`` to ``u_ack.issue_ok`` (+49.5 ps in R14, so -127 ps at 1 GHz) already runs from registers through the total's compares to a late select on the reserve, so an RTL fix of that form gives the same logic and slack. Its loss against release 1.1 comes from ECO 1's placement
+     - serious
+     - The RTL step restructures only the queue's count behind ``wb_ready``. The counter's path is estimated from release 1.1 (at least -31 ps) and judged at the first placement, with a compare on registered limit steps as the fallback, which needs the testbench and a sequential proof (plan 10.3)
+     - run R17's path report of ``u_ack.total`` to ``u_ack.issue_ok``; ``make g1000_rtl_proof`` (grade's RTL equal to release 1.2's) and ``g1000_rtl_proof_case``, which must find fault ``accept_without_valid`` different
+   * - G2
+     - Release 1.2 places 51,721 instances against the ceiling of 52,800, 1,079 spare. Timing repair alone added 4,528 to 7,551 cells at 850 MHz (R10), and at 1 GHz every register path has 176 ps less, so setup buffers use up the spare before any hold cell
+     - serious
+     - The ceiling is 55,200 placed instances without fill (48,000 plus 15%). Threshold swaps and sizing go ahead of buffering, and every placement is broken down by class (plan 10.4)
+     - ``scripts/instance_breakdown.py`` on every placement of the grade and on its final layout
+   * - G3
+     - R11's worst path (+144.6 ps) runs from ``wb_ready`` to ``u_queue.wb_valid`` and keeps about +57 ps at 1 GHz, so the plan had no figure for a register path outside ECO 1's logic
+     - minor
+     - The plan states that every path of release 1.1 had at least +144.6 ps, so none is estimated below -31 ps, and puts R03's race-check cone on the first placement's watch list (plan 10.3)
+     - run R17's path report of the race-check cone into ``u_bitmap`` and its summary
+   * - G4
+     - 590 ps and 530 ps scaled by 1,000/1,176 give 501.7 ps and 450.7 ps. Budgets of 500 ps and 450 ps favour the block, so a ``wb_ready`` path closed at +1 ps fails the neighbour's share by 0.7 ps
+     - minor
+     - Every budget is rounded up to the next picosecond: notices 400 ps, writeback and acknowledgment 502 ps, release, reset and through bus 451 ps (plan 10.1)
+     - sign-off ``sdc`` of the grade's constraints against its locked limits (``signoff/conilon_dbt_g1000.toml``)
+
+The review also rechecked, without a fault, the loss of each path class
+(176 ps register to register, and 88, 106 and 97 ps from the input
+classes), the SRAM power of 3.6 mW, the port-register skew bar of 30 ps,
+hold, which does not depend on the period, the cycle targets under a change
+that moves a register, and byte-identical rebuilds of releases 1.1 and 1.2
+when changes to shared scripts are switched on only for the grade.

@@ -28,7 +28,8 @@ bit 12, section 5.5). With that bit at 0, its reset value, release 1.2
 behaves exactly as release 1.1 at every port and in every cycle. In release
 1.1, bit 12 is spare and such lines are always written back. Release 1.2
 was signed off from commit 4340ae8 (run R16), and release 1.1 from commit
-6483713 (run R12).
+6483713 (run R12). The 1 GHz grade (release 1.3) has release 1.2's
+function with a faster core clock (section 11).
 
 2 Ports
 =======
@@ -420,3 +421,34 @@ Notices taken                         4.0 a cycle          all eight banks at pe
 Release request to first ``wb_valid`` 6 cycles             section 5.2, ``skip_empty`` at 0
 Fully dirty drain (2,048 writebacks)  at most 2,059 cycles intake idle
 ===================================== ==================== =======================
+
+11 1 GHz grade
+==============
+
+The 1 GHz grade (release 1.3) runs ``clk`` at 1 GHz. Its ports, registers
+and every outcome at the ports are those of release 1.2, cycle for cycle,
+so sections 2 to 10 hold for it unchanged and the figures of section 10
+hold in cycles. Only the timing at the pins differs.
+
+The grade's clocks and port budgets are given below. Each budget is the
+external delay at the pin, counted from the mean arrival of the block's
+clock at its registers. The scan enable is held at 0 in ``func`` and at 1
+in ``shift``. Uncertainty is 35 ps for setup and 8 ps for hold in both
+modes.
+
+======================================================= ========== ========= =========
+Clock or ports                                          Clock      ``func``  ``shift``
+======================================================= ========== ========= =========
+``clk`` period                                                     1.000 ns  10 ns
+``ring_clk`` period                                                5.0 ns    10 ns
+``notice<b>_*``                                         clk        400 ps    400 ps
+``wb_*``, ``ack_valid``                                 clk        502 ps    502 ps
+``release_req``, ``release_done``, ``rst_n``            clk        451 ps    451 ps
+``xbar_in_*``, ``xbar_out_*``                           clk        451 ps    451 ps
+``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]`` clk        451 ps    2.0 ns
+``scan_in[15]``, ``scan_out[15]``                       ring_clk   2.5 ns    2.0 ns
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``           ring_clk   2.5 ns    2.5 ns
+crossings between ``clk`` and ``ring_clk``                         1.000 ns  1.000 ns
+======================================================= ========== ========= =========
+
+A crossing is bounded by a maximum delay and has no hold check.

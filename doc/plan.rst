@@ -544,3 +544,253 @@ remove, so the block grows by 131 placed instances to about 51,721, under
 the ceiling of 52,800. The ECO's sign-off bounds on cells added, removed
 and moved and on nets rerouted are derived from these counts in
 ``eco/eco1/README.rst``.
+
+10 1 GHz grade
+==============
+
+The 1 GHz grade (release 1.3) is the tracker of a faster bin whose L2
+slices run their core clock at 1 GHz. It is release 1.2's function closed
+again at a 1.000 ns core clock, in release 1.1's outline and with its pins,
+so it drops into the same slice floorplan. The grade is a new
+implementation of the block, not an ECO. Synthesis, floorplan, placement,
+clock tree and routing are run again on a patched copy of release 1.2's
+RTL. Releases 1.1 and 1.2 stay as they are, with their own make targets and
+sign-off configurations.
+
+10.1 Clocks and budgets
+-----------------------
+
+The chip scales every core-clock port budget of the slice with the period,
+so that each neighbour keeps its share of the cycle. Each budget of the
+grade is the 850 MHz budget times 1,000/1,176, rounded up to the next
+picosecond, so the block never takes more of the cycle than its exact
+share. For example, 590 ps scales to 501.7 ps and is set to 502 ps (the
+review's finding G4). The ring clock and the shift clocks do not change. The clocks and budgets are
+given below.
+
+=================================================== ========= ========= ===================
+Clock or ports                                      850 MHz   Grade     Share
+=================================================== ========= ========= ===================
+``clk``                                             1.176 ns  1.000 ns
+``ring_clk``                                        5.0 ns    5.0 ns
+both clocks, mode ``shift``                         10 ns     10 ns
+``notice<b>_*`` in                                  470 ps    400 ps    40.0%
+``wb_*`` in and out, ``ack_valid`` in               590 ps    502 ps    50.2%
+``release_*`` in and out, ``rst_n``                 530 ps    451 ps    45.1%
+``xbar_*`` in and out                               530 ps    451 ps    45.1%
+``scan_in``, ``scan_out`` of chains 0 to 14, func   530 ps    451 ps    45.1%
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``       2.5 ns    2.5 ns    50% of ``ring_clk``
+crossing and asynchronous input bound               1.176 ns  1.000 ns  one core period
+=================================================== ========= ========= ===================
+
+The block's own part of the cycle shrinks on every port, from 706 to
+600 ps behind a notice input and from 586 to 498 ps behind ``wb_ready``.
+The scan ports of the core clock take the release budget in ``func``, as in
+release 1.1. In ``shift`` the functional ports keep the grade's budgets on
+the 10 ns clocks.
+
+Clock uncertainty stays at 35 ps for setup and 8 ps for hold, because
+jitter and the spread of the tree do not shrink with the period. The
+port-register skew bar stays at 30 ps, which is below 5% of 1 ns. Each SRAM
+is counted at 3.6 mW in the drop analysis, the 850 MHz estimate of 3 mW
+scaled with the clock (3.53 mW) and rounded up.
+
+10.2 What stays
+---------------
+
+The grade keeps the following from the releases.
+
+* Function, cycle for cycle at every port, is release 1.2's. The testbench
+  and reference model are release 1.1's with ECO 1's patches, unchanged.
+  Every cycle target stands: release request to first writeback in at most
+  8 cycles with ``skip_empty`` at 0, a fully dirty drain in at most 2,060
+  cycles, an intake of 4.0 writes a cycle and the race check in one cycle.
+* The outline is 243.00 x 162.00 um with a core of 236.52 x 157.68 um, and
+  every pin keeps its release 1.1 layer, position and order. The grade's
+  abstract LEF must equal release 1.1's in size and pins.
+* The SRAM row stands along the north edge in the same order and
+  orientation. The notice pins are on the west edge, the writeback,
+  acknowledgment, release and ring pins on the east, and the through bus
+  runs south to north with both stages inside.
+* Every other target of release 1.1 holds: hold at SS and FF in both
+  modes, nothing above M7, a grid of at most 30% of the M6 and M7 tracks,
+  a static drop of at most 3% on each rail, at most 25% SLVT instances, a
+  clock-pin slew of at most 60 ps at TT, a port-register skew of at most
+  30 ps, 16 scan chains with every flop on one, scan shift at 100 MHz and
+  the four-state check after reset. The instance ceiling is set in section
+  10.4.
+* Release 1.1's constraints do not change. After any change to a shared
+  flow script, the rebuilt routed DEFs of releases 1.1 and 1.2 must stay
+  byte-identical to those of runs R11 and R13.
+
+10.3 Where the time comes from
+------------------------------
+
+Against release 1.2's sign-off (run R14, SS, ``func``), a register-to-register
+path loses the 176 ps by which the period shrinks. A path from an input
+loses 176 ps less the cut in its budget: 88 ps from ``wb_ready`` or
+``ack_valid``, 106 ps from a notice input and 97 ps from ``release_req`` or
+the through bus. The estimates for the closest paths are given below.
+
+============================================================================ ========= ========================
+Path                                                                         850 MHz   Estimate at 1 GHz
+============================================================================ ========= ========================
+``wb_ready`` to ``u_queue.space`` (R14)                                      +40.9 ps  -47 ps
+``wb_ready`` to ``u_queue.reserved[3]`` (R14)                                +42.7 ps  -45 ps
+``u_ack.total[1]`` to ``u_ack.issue_ok`` (R14)                               +49.5 ps  -127 ps as placed by ECO 1
+the same path in release 1.1 (R11), at least                                 +144.6 ps -31 ps
+worst path of release 1.1 (R11), ``wb_ready`` to ``u_queue.wb_valid``        +144.6 ps +57 ps
+race-check cone, ``u_scanner.pick_valid`` to ``u_bitmap.summary[*]`` (R03)   -77.8 ps  judged at placement
+============================================================================ ========= ========================
+
+The race-check figure is from synthesis, the others from sign-off.
+
+Every path of release 1.1 had at least +144.6 ps, so no path of release
+1.1's logic is estimated below -31 ps at 1 GHz. The bound is stated for
+every path because release 1.1's worst path is an input path (the review's
+finding G3). ECO 1's logic is the exception, because its cells were placed
+in free sites up to 22 um from their fan-in, with the start cells locked and
+repair on new cells only (run R13). The grade places and repairs them with
+the rest of the block, so their R14 figures are not the estimate (the
+review's finding G1).
+
+The time is found in the following order.
+
+1. RTL. The queue's reservation count summed a reserve, an acceptance and
+   a drop behind ``wb_ready``. In the grade, every outcome of the count
+   (the count, space and empty for steps -2 to +1) is formed from the
+   register. Reserve and drop pick the step without an acceptance, or the
+   step one lower where ``wb_valid`` holds a line, and ``wb_ready`` selects
+   last. No register is added or moved, so no cycle changes. The patch
+   (``grade/g1000/rtl.patch``) is applied by make to a copy of release
+   1.2's RTL, and ``make g1000_rtl_proof`` proves the copy equal to release
+   1.2's RTL, register by register between the two synthesized netlists.
+   The proof must find the fault ``accept_without_valid`` different
+   (``make g1000_rtl_proof_case``). The acknowledgment counter's limit check
+   already starts from registers (section 9.3). If it misses at placement,
+   its compare changes to the limit plus each step, held in registers that
+   load with the control copy, which also needs the testbench and a
+   sequential proof.
+2. Watch list. The first placement reports the paths of the table above,
+   the zero test of the mask into the 40 entry clock-gate enables (critical
+   in R13), the race-check cone into the 4,096-flop bitmap and its summary,
+   the mask select from the SRAM outputs and the through-bus stages across
+   the SRAM row.
+3. Thresholds. LVT and SLVT cells are used where timing needs them, within
+   the 25% SLVT limit and planned at no more than 15%, to leave room for the
+   final repair. The leakage that this costs is reported with the power.
+4. Placement and tree. The queue, the acknowledgment counter and the
+   release control are placed at the east edge near their pins, and the
+   mask select between the SRAM row and the queue. Useful skew is allowed
+   only within the 30 ps port-register skew.
+
+Each change is judged at placement and global route with the grade's
+constraints before detailed routing. After repair at the first placement
+(run R17), the worst setup slack is +48.4 ps at SS with ideal clocks and the
+total negative slack is zero. The slacks of the watch list, reported by
+``scripts/watch_list.tcl`` (``make g1000_watch``), are given below.
+
+================================================================= =========================
+Path at the first placement (R17, SS, ideal clocks)               Setup slack
+================================================================= =========================
+``wb_ready`` to ``u_queue.space``, ``reserved[*]`` and ``empty``  +87.1 ps
+``u_ack.total[*]`` to ``u_ack.issue_ok``                          +48.4 ps
+race-check cone into the bitmap                                   +93.2 ps
+race-check cone into ``u_bitmap.summary[*]``                      +86.5 ps
+mask zero test into the 40 entry clock-gate enables               +254.5 ps
+mask select from the SRAM outputs                                 +246.5 ps
+through bus, inputs to the south stage                            +94.3 ps
+through bus, south stage to north stage                           +408.0 ps
+through bus, north stage to the outputs                           +204.6 ps
+================================================================= =========================
+
+The acknowledgment counter's limit path is the block's worst path at
+placement and meets, so its compare was not changed. Repair at the first
+placement inserted 1,622 buffers and resized 11,956 instances, 7,258 of them
+by a threshold swap. R17's final layout has 8.1% SLVT and 8.2% LVT
+instances.
+
+The timing-driven placer put the queue, the acknowledgment counter and the
+release control at the east edge without a fence, and the mask select
+west of the queue below the SRAM row, as ``scripts/unit_positions.py``
+reports for every placement. R17 placed the edge pins anew, and 1,265 of
+them left their release 1.1 layer or position. The grade's floorplan
+therefore copies every pin of release 1.1's floorplan
+(``scripts/pin_table.py``), and the abstract is compared with release
+1.1's at every sign-off (``make g1000_compare_views``). No useful skew is
+used.
+
+10.4 Size
+---------
+
+Release 1.2 places 51,721 instances without fill (R15), 1,079 below release
+1.1's ceiling of 52,800 (48,000 planned, plus 10%). At 850 MHz the timing
+repair alone added 4,528 to 7,551 cells across the attempts of run R10. At
+1 GHz every register path has 176 ps less, so even a modest rise in setup
+buffers would use up that headroom before any hold cell is placed (the
+review's finding G2). The grade's ceiling is therefore 55,200 placed
+instances without fill, 48,000 plus 15%.
+
+Every placement of the grade and its final layout are broken down by class
+(``scripts/instance_breakdown.py``). A count above the ceiling is broken down
+further, and its cause is fixed before the next run. Threshold swaps and
+sizing are used ahead of buffering, because they add no instances. The
+first placement's count is given below.
+
+================================== ===========
+Class (R17, placement)             Instances
+================================== ===========
+Logic                              20,452
+Flops                              10,714
+Timing repair cells                3,645
+Inverters at flop outputs          5,970
+Other inverters                    2,584
+Port buffers                       2,463
+Tap cells                          1,465
+Clock tree buffers and gates       346
+SRAMs                              8
+Total                              47,647
+================================== ===========
+
+10.5 Sign-off
+-------------
+
+The grade is signed off with ``signoff/conilon_dbt_g1000.toml`` (name
+``conilon_dbt_g1000``), which includes the locked limits of the grade
+(``signoff/conilon_dbt_g1000.limits.toml``) and has no ``[frozen]`` table.
+The limits hold the clocks, uncertainties and budgets of section 10.1, the
+crossing bound, the SRAM power and the cycle and outline goals. The
+configuration also bounds the ports that the limits leave out. In ``func``
+the constraints must give ``rst_n`` and the scan ports at least 451 ps and
+``ring_rst_n`` at least 2.5 ns. In ``shift`` they must give every input at
+least 400 ps and every output at least 451 ps.
+
+The grade's constraints are ``constraints/g1000/func.sdc`` and
+``constraints/g1000/shift.sdc``. The release flow's scripts build the grade
+with ``FLOW_GRADE=g1000`` (``flow/settings.tcl``), which selects these
+constraints, in the build folder ``build/conilon_dbt_g1000``. The make
+targets are listed below.
+
+======================== ==================================================================
+Target                   Runs
+======================== ==================================================================
+``g1000_src``            patched copy of release 1.2's RTL and the grade's design file
+``g1000_rtl_proof``      equivalence of the copy with release 1.2's RTL
+``g1000_mutant_proofs``  proofs of the mutants check's survivors on the copy
+``g1000_place``          release flow up to placement, with the instance breakdown, unit
+                         positions and watch list of the placement
+``g1000_watch``          setup slack of the watched paths (``g1000_watch_case``: on a fault)
+``g1000_views``          final layout and views
+``g1000_checks``         release flow's checks, abstract and Liberty against release 1.1
+``rebuild_releases``     releases 1.1 and 1.2 rebuilt, DEFs compared with R11's and R13's
+``signoff``              sign-off of the grade
+``signoff_release_1_2``  sign-off of release 1.2
+``signoff_release_1_1``  sign-off of release 1.1
+======================== ==================================================================
+
+Sign-off plants the faults of release 1.1 and ECO 1 in the grade's copy,
+with the grade's own fault ``accept_without_valid``, and each must fail its
+check. The power of the workload run is reported at 1 GHz with
+``skip_empty`` at 0 and at 1, against release 1.2's 54.9 mW, with its
+dynamic and leakage parts and the SLVT share behind the rise. No power limit
+is set.
