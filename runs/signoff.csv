@@ -31,3 +31,19 @@ conilon_dbt_eco1,setup_slack_ns,0.040907
 conilon_dbt_eco1,synth_cells,40360
 conilon_dbt_eco1,timed_endpoints,47258
 conilon_dbt_eco1,wire_length_um,785112
+conilon_dbt_g1000,bench_drain_cycles,2053
+conilon_dbt_g1000,bench_intake_writes_per_cycle,4
+conilon_dbt_g1000,bench_release_latency_cycles,6
+conilon_dbt_g1000,cell_area_um2,8035.07
+conilon_dbt_g1000,core_area_um2,37294.5
+conilon_dbt_g1000,die_area_um2,39366
+conilon_dbt_g1000,excepted_endpoints,456
+conilon_dbt_g1000,exceptions,10
+conilon_dbt_g1000,hold_slack_ns,0.009827
+conilon_dbt_g1000,max_delays_ns,1
+conilon_dbt_g1000,period_ns,1
+conilon_dbt_g1000,power_mw,64.8326
+conilon_dbt_g1000,setup_slack_ns,0.101173
+conilon_dbt_g1000,synth_cells,40066
+conilon_dbt_g1000,timed_endpoints,47258
+conilon_dbt_g1000,wire_length_um,730898
