@@ -414,3 +414,160 @@ read back as written.
   has arrived. Software that wants it set must write it again.
 * On release 1.1 the bit is spare: it reads back as written and has no
   effect, so software can set it on either release.
+
+10 1 GHz grade (release 1.3)
+============================
+
+The 1 GHz grade is release 1.2's function with ``clk`` at 1.000 ns. It is
+a new implementation of the block in release 1.1's outline and with its
+pins, so a top that placed release 1.1 places the grade in the same
+position. Its figures come from the sign-off of run R19 (commit d49f722, figures
+recorded in 871b9e9), whose DEF is byte-identical to R18's, and from the
+project's checks of R18 and R19. Its views come from
+``build/conilon_dbt_g1000/11_final.odb``, are written by ``make
+g1000_views`` and are read back by ``make g1000_checks`` as in section 2.
+Every figure of this section is from the sign-off run unless it names
+another.
+
+10.1 For chip integration
+-------------------------
+
+The die, the pins and their layers are those of release 1.1 (sections 1
+and 4). The grade's abstract LEF must equal release 1.1's in size and in
+every pin's shapes, which ``scripts/compare_views.py`` checks in ``make
+g1000_checks``. It found the same size (243 by 162 um), the same 2,465
+signal pins with their directions and uses, every pin's shape exact, and
+the same 44 supply shapes of VDD and VSS. The supply stripes, printed by
+``scripts/stripe_table.py`` from the grade's DEF and LEF, are those of
+section 1. The band at the south edge is empty on M7 under every stripe,
+and the block routes signals on M7 in the north band under 6 of the 44
+stripes, as release 1.1 does, so the rule of section 1 for chip stripes
+holds unchanged.
+
+10.2 Port budgets
+-----------------
+
+The port budgets of the grade in the functional mode are given below. Each
+is the external delay at the pin, counted from the mean arrival of the
+block's clock at its registers, and each is the budget of section 6.2
+scaled with the period and rounded up to the next picosecond.
+
+=========================== ========== ========= ======
+Ports                       Direction  Clock     Budget
+=========================== ========== ========= ======
+notice<b>_*                 in         clk       400 ps
+wb_*                        in and out clk       502 ps
+ack_valid                   in         clk       502 ps
+release_req, release_done   in and out clk       451 ps
+xbar_in_*, xbar_out_*       in and out clk       451 ps
+ring_in_*, ring_out_*       in and out ring_clk  2.5 ns
+rst_n                       in         clk       451 ps
+ring_rst_n                  in         ring_clk  2.5 ns
+scan ports of chains 0-14   in and out clk       451 ps
+scan ports of chain 15      in and out ring_clk  2.5 ns
+=========================== ========== ========= ======
+
+The clocks, their uncertainties and the budgets in ``shift`` mode are
+given in the interface specification, section 11. Drive and load are as in
+section 6.2.
+
+10.3 Clock insertion
+--------------------
+
+The clock insertion delay of the grade is given below (``check_clock``).
+Skew is among the 2,500 port registers of ``clk`` and the 88 of
+``ring_clk``, and the slew column is the largest on the clock path,
+buffers included.
+
+========== ========== ================== ============== ==============
+Corner     Clock      Insertion (ps)     Skew (ps)      Slew (ps)
+========== ========== ================== ============== ==============
+SS         clk        343.5              14.5           106.2
+FF         clk        189.8              8.5            48.9
+TT         clk        245.6              10.4           67.4
+SS         ring_clk   116.7              1.2            39.6
+FF         ring_clk   62.9               1.0            21.7
+TT         ring_clk   82.3               1.0            27.5
+========== ========== ================== ============== ==============
+
+The slew at the registers' clock pins at TT, which sign-off limits to
+60 ps, is 33.7 ps. Sign-off reads a port-register skew of 11.3 ps at SS.
+
+10.4 Margins
+------------
+
+The worst slacks of the grade at sign-off, in ``func``, are +101.2 ps of
+setup at SS, from ``wb_ready`` to ``u_queue.space``, and +9.8 ps of hold
+at FF, from ``u_status_cdc.u_req_sync.stage1`` to
+``u_ring.ring_out_data[0]``.
+Release 1.2 had +40.9 ps and +8.9 ps at 850 MHz (R14). As in section 6.3,
+every path into or out of an SRAM is an estimate, because the SRAM has
+only a typical view, used with a 10% derate.
+
+10.5 Input hold
+---------------
+
+The input hold figures of the grade are given below, printed by
+``scripts/hold_table.py`` from the grade's Liberty views as in section 6.4.
+Each is the time after the edge at the clock pin before which no input of
+the group may change.
+
+================================== ======== ======= ======= ======= =====================
+Inputs                             Clock    SS (ps) TT (ps) FF (ps) Worst at SS
+================================== ======== ======= ======= ======= =====================
+ring_in_*, ring_rst_n, scan_in[15] ring_clk 81.2    62.4    49.2    ``ring_in_data[3]``
+notice<b>_*                        clk      258.8   186.4   149.3   ``notice2_valid``
+wb_ready, ack_valid                clk      278.3   203.4   155.9   ``wb_ready``
+release_req, rst_n                 clk      254.0   191.7   152.5   ``rst_n``
+xbar_in_*                          clk      258.6   196.9   158.4   ``xbar_in_data[396]``
+scan_in[0] to scan_in[14]          clk      246.8   184.8   152.0   ``scan_in[0]``
+scan_en                            none     none    none    none    no hold arc
+================================== ======== ======= ======= ======= =====================
+
+The least amount by which an insertion delay of section 10.3 exceeds the
+figure of its clock and corner is 31.4 ps for ``clk`` (FF) and 13.7 ps for
+``ring_clk`` (FF).
+The rule of section 6.4 for a launching register of the top applies with
+these differences.
+
+10.6 Power
+----------
+
+The workload's power at 1 GHz (R19, TT) is given below, against release
+1.2 at 850 MHz (R16 at ``skip_empty`` 0, R14 at 1).
+
+============== ================= ================= ================= ===============
+``skip_empty`` Total (mW)        Dynamic (mW)      Leakage (mW)      Release 1.2
+============== ================= ================= ================= ===============
+0              64.83             34.90             1.13              54.92 mW
+1              64.89             34.96             1.13              54.77 mW
+============== ================= ================= ================= ===============
+
+The totals include the SRAM estimate of 28.80 mW, which is neither
+dynamic nor leakage in the table. The figure at ``skip_empty`` 1 comes from
+a run with ``--only power`` on R18's views. The SLVT share is 9.3%, with
+9.3% LVT, against 5.6% and 5.3% in release 1.2. No power limit is set. The
+static drop is 0.46% on VDD and 0.41% on VSS, with each SRAM counted at an
+estimated 3.6 mW, and the grid takes 15.5% of the M6 tracks and 13.1% of
+the M7 tracks.
+
+10.7 Views
+----------
+
+The views are the files of section 2, with the grade's constraints in the
+mode views. ``scripts/compare_views.py`` compares the Liberty views with
+release 1.1's and finds the same pins and the same 4,932 arcs at every
+corner. Nearly every arc moved, since the block was implemented again. The
+largest changes at each corner are given below, a negative change being
+faster than release 1.1.
+
+====== ======================================== ============================================ ===============
+Corner Clock to output                          Setup at an input                            Arcs over 1 ps
+====== ======================================== ============================================ ===============
+SS     -148.6 ps (``xbar_out_data[23]``)        +198.7 ps (``notice7_byte_enable[19]``)      4,921 of 4,932
+TT     -98.3 ps (``xbar_out_data[196]``)        +140.7 ps (``notice7_byte_enable[18]``)      4,923 of 4,932
+FF     -71.9 ps (``xbar_out_data[196]``)        +107.3 ps (``notice7_byte_enable[18]``)      4,895 of 4,932
+====== ======================================== ============================================ ===============
+
+The largest change of a pin's capacitance is -5.1 fF, at
+``xbar_out_data[206]``.

@@ -41,8 +41,9 @@ R13   ECO 1 final      e94d9b1     +27.6    0       +9.3  --       0     --     
 R14   ECO 1 sign-off   see record  +40.9    0       +8.9  --       0     19,144    ``r14_eco1_signoff.rst``
 R15   ECO 1 record     aafdd30     +40.9    0       +8.9  --       0     19,144    ``r15_eco1_record.rst``
 R16   release 1.2      4340ae8     +40.9    0       +8.9  --       0     19,144    ``r16_eco1_release.rst``
-R17   grade, slack     31db979     +46.2    0       +9.6  0        0     19,215    ``r17_g1000_first_build.rst``
-R18   grade, slack     d49f722     +101.2   0       +9.8  0        0     19,314    ``r18_g1000_release_pins.rst``
+R17   grade, slack     31db979     +46.2    0       +9.6  0        0     19,172    ``r17_g1000_first_build.rst``
+R18   grade, slack     d49f722     +101.2   0       +9.8  0        0     19,271    ``r18_g1000_release_pins.rst``
+R19   grade, record    d49f722     +101.2   0       +9.8  --       0     19,271    ``r19_g1000_record.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
