@@ -202,22 +202,22 @@ finding, its fix and the report, proof or check that covers it.
      - ``u_ack.total[1]`` to ``u_ack.issue_ok`` (+49.5 ps in R14, so -127 ps at 1 GHz) already runs from registers through the total's compares to a late select on the reserve, so an RTL fix of that form gives the same logic and slack. Its loss against release 1.1 comes from ECO 1's placement
      - serious
      - The RTL step restructures only the queue's count behind ``wb_ready``. The counter's path is estimated from release 1.1 (at least -31 ps) and judged at the first placement, with a compare on registered limit steps as the fallback, which needs the testbench and a sequential proof (plan 10.3)
-     - run R17's path report of ``u_ack.total`` to ``u_ack.issue_ok``; ``make g1000_rtl_proof`` (grade's RTL equal to release 1.2's) and ``g1000_rtl_proof_case``, which must find fault ``accept_without_valid`` different
+     - run R17's path report of ``u_ack.total`` to ``u_ack.issue_ok`` (+48.4 ps, the block's worst at placement); ``make g1000_rtl_proof`` (grade's RTL equal to release 1.2's) and ``g1000_rtl_proof_case``, which must find fault ``accept_without_valid`` different
    * - G2
      - Release 1.2 places 51,721 instances against the ceiling of 52,800, 1,079 spare. Timing repair alone added 4,528 to 7,551 cells at 850 MHz (R10), and at 1 GHz every register path has 176 ps less, so setup buffers use up the spare before any hold cell
      - serious
      - The ceiling is 55,200 placed instances without fill (48,000 plus 15%). Threshold swaps and sizing go ahead of buffering, and every placement is broken down by class (plan 10.4)
-     - ``scripts/instance_breakdown.py`` on every placement of the grade and on its final layout
+     - ``scripts/instance_breakdown.py`` on every placement of the grade and on its final layout (``make g1000_place``, ``make g1000_instances``); R17 placed 47,647 and 52,000, R18 and R19 49,065 and 53,698
    * - G3
      - R11's worst path (+144.6 ps) runs from ``wb_ready`` to ``u_queue.wb_valid`` and keeps about +57 ps at 1 GHz, so the plan had no figure for a register path outside ECO 1's logic
      - minor
      - The plan states that every path of release 1.1 had at least +144.6 ps, so none is estimated below -31 ps, and puts R03's race-check cone on the first placement's watch list (plan 10.3)
-     - run R17's path report of the race-check cone into ``u_bitmap`` and its summary
+     - run R17's path report of the race-check cone into ``u_bitmap`` and its summary (+93.2 ps and +86.5 ps)
    * - G4
      - 590 ps and 530 ps scaled by 1,000/1,176 give 501.7 ps and 450.7 ps. Budgets of 500 ps and 450 ps favour the block, so a ``wb_ready`` path closed at +1 ps fails the neighbour's share by 0.7 ps
      - minor
      - Every budget is rounded up to the next picosecond: notices 400 ps, writeback and acknowledgment 502 ps, release, reset and through bus 451 ps (plan 10.1)
-     - sign-off ``sdc`` of the grade's constraints against its locked limits (``signoff/conilon_dbt_g1000.toml``)
+     - sign-off ``sdc`` of the grade's constraints against its locked limits (``signoff/conilon_dbt_g1000.toml``), passed with 23 of 23 items in R19
 
 The review also rechecked, without a fault, the loss of each path class
 (176 ps register to register, and 88, 106 and 97 ps from the input
