@@ -661,7 +661,10 @@ The time is found in the following order.
    (the count, space and empty for steps -2 to +1) is formed from the
    register. Reserve and drop pick the step without an acceptance, or the
    step one lower where ``wb_valid`` holds a line, and ``wb_ready`` selects
-   last. No register is added or moved, so no cycle changes. The patch
+   last. No register is added or moved, so no cycle changes. Synthesis
+   does not keep that select last: in R18 eight cells stand between the
+   port buffer and ``u_queue.space``, and the path meets with +101.2 ps at
+   sign-off (R19). The patch
    (``grade/g1000/rtl.patch``) is applied by make to a copy of release
    1.2's RTL, and ``make g1000_rtl_proof`` proves the copy equal to release
    1.2's RTL, register by register between the two synthesized netlists.
