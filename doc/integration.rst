@@ -421,9 +421,10 @@ read back as written.
 The 1 GHz grade is release 1.2's function with ``clk`` at 1.000 ns. It is
 a new implementation of the block in release 1.1's outline and with its
 pins, so a top that placed release 1.1 places the grade in the same
-position. Its figures come from the sign-off of run R19 (commit d49f722, figures
-recorded in 871b9e9), whose DEF is byte-identical to R18's, and from the
-project's checks of R18 and R19. Its views come from
+position. It was signed off with the release bars from commit 871b9e9 (run R20).
+Its figures come from the sign-off of run R19 (commit d49f722, figures
+recorded in 871b9e9), whose DEF R20 and R18 share byte for byte, and from
+the project's checks of R18 and R19. Its views come from
 ``build/conilon_dbt_g1000/11_final.odb``, are written by ``make
 g1000_views`` and are read back by ``make g1000_checks`` as in section 2.
 Every figure of this section is from the sign-off run unless it names

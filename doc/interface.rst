@@ -29,7 +29,8 @@ behaves exactly as release 1.1 at every port and in every cycle. In release
 1.1, bit 12 is spare and such lines are always written back. Release 1.2
 was signed off from commit 4340ae8 (run R16), and release 1.1 from commit
 6483713 (run R12). The 1 GHz grade (release 1.3) has release 1.2's
-function with a faster core clock (section 11).
+function with a faster core clock (section 11). It was signed off from
+commit 871b9e9 (run R20).
 
 2 Ports
 =======

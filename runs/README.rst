@@ -44,6 +44,7 @@ R16   release 1.2      4340ae8     +40.9    0       +8.9  --       0     19,144 
 R17   grade, slack     31db979     +46.2    0       +9.6  0        0     19,172    ``r17_g1000_first_build.rst``
 R18   grade, slack     d49f722     +101.2   0       +9.8  0        0     19,271    ``r18_g1000_release_pins.rst``
 R19   grade, record    d49f722     +101.2   0       +9.8  --       0     19,271    ``r19_g1000_record.rst``
+R20   release 1.3      871b9e9     +101.2   0       +9.8  --       0     19,271    ``r20_g1000_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is

@@ -6,22 +6,46 @@ written, and on a system-scope release writes every dirty line back to the
 memory side as a masked partial writeback. The block `conilon_dbt` is
 implemented flat, as one level, on ASAP7 with the metal stack cut to M1 to
 M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
+The 1 GHz grade (release 1.3) is the same function closed again with the
+core clock at 1 GHz, in the same outline and with the same pins.
 
-![Routed layout of conilon_dbt after ECO 1](doc/figures/routed_eco1.png)
+![Routed layout of the 1 GHz grade](doc/figures/routed_g1000.png)
 
-The picture shows the routed block of release 1.2, release 1.1 with ECO 1
-(run R13, rebuilt identically in R15 and R16): the SRAM row in
-mirrored pairs along the north edge with the mask-bank logic in the four
-channels, the logic below it, the supply grid from M3 to the M7 supply
-stripes, and the clock tree. Signal wiring is hidden. It was drawn by
-`make picture` (`scripts/layout_picture.tcl`) from the ECO's final DEF.
-Release 1.1's picture (R11) is `doc/figures/routed.png`; at this scale the
-two do not differ.
+The picture shows the routed block of the 1 GHz grade (run R18, rebuilt
+byte for byte in R19): the SRAM row in mirrored pairs along the north edge
+with the mask-bank logic in the four channels, the logic below it, the
+supply grid from M3 to the M7 supply stripes, and the clock tree. Signal
+wiring is hidden. It was drawn by `make g1000_picture`
+(`scripts/layout_picture.tcl`) from the grade's final DEF. Release 1.2's
+picture (R13) is `doc/figures/routed_eco1.png` and release 1.1's (R11)
+`doc/figures/routed.png`.
 
 ## Status
 
+Release 1.3 (1 GHz grade): the block is signed off at 1 GHz. `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 871b9e9, with the
+locked limits beside it (run R20), ended in SIGNOFF PASS for
+`signoff/conilon_dbt_g1000.toml` with the release bars: 30 checks passed, among
+them `lock`, `sdc` (the grade's constraints against the locked budgets),
+`goals`, `faults` (9 of 9 caught) and `record` (the figures that run R19
+recorded from commit d49f722), and nothing was pending. Every project check
+of the target passed on the same build, and releases 1.1 and 1.2 rebuilt
+byte for byte. Commits after 871b9e9 change documents only.
+
+The grade is release 1.2's function closed again with `clk` at 1.000 ns,
+in release 1.1's outline and with its pins (specification, section 10).
+Its RTL is release 1.2's with the queue's count formed from the register
+and selected last by `wb_ready`, proved equal to release 1.2's RTL (`make
+g1000_rtl_proof`). It runs release 1.1's flow with its own constraints and
+with release 1.1's pins copied into its floorplan. Setup at SS is
++101.2 ps and hold at FF +9.8 ps, with 53,698 placed instances against a
+ceiling of 55,200 and 9.3% SLVT cells. The workload's power is 64.8 mW
+against release 1.2's 54.9 mW, almost all of the rise dynamic
+(`runs/r19_g1000_record.rst`).
+
 Release 1.2 (ECO 1): the block is signed off. `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of commit 4340ae8, with the
+SIGNOFF_ARGS=--release` (release 1.2's sign-off at that commit, now `make
+signoff_release_1_2`) from a clean clone of commit 4340ae8, with the
 locked limits beside it (run R16), ended in SIGNOFF PASS for
 `signoff/conilon_dbt_eco1.toml` with the release bars: 31 checks passed,
 among them `lock`, `frozen` (ports, pins, pin order, outline and clock
@@ -37,7 +61,8 @@ It is a functional ECO on release 1.1's routed database (`eco/eco1/`):
 Setup at SS is +40.9 ps, against +144.6 ps in release 1.1, because the
 queue count now sums three events behind `wb_ready` (`runs/r15_eco1_record.rst`).
 
-`make signoff_release_1_1` still signs off release 1.1 alone.
+`make signoff_release_1_2` signs off release 1.2, and `make
+signoff_release_1_1` release 1.1 alone.
 
 Release 1.1: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
 (release 1.1's sign-off at that commit, now `make signoff_release_1_1`)
@@ -80,8 +105,9 @@ is small (+8.6 ps in release 1.1, +8.9 ps in release 1.2).
 The table compares release 1.0 (run R07, commit 3ecce7b), release 1.1
 (run R11, commit 82cc014, whose layout run R12 rebuilt identically from
 commit 6483713) and release 1.2 (run R15, commit aafdd30, whose layouts
-run R16 rebuilt identically from commit 4340ae8), each from `make signoff`
-on a clean clone.
+run R16 rebuilt identically from commit 4340ae8), each from its release's
+`make signoff` on a clean clone. The 1 GHz grade is compared with release
+1.2 in the table after them.
 Timing is with extracted parasitics and 5% OCV. The drain, latency and
 intake figures come from the testbench's workload run. The IR drop and
 every path into or out of an SRAM are estimates, because the SRAMs are
@@ -139,6 +165,57 @@ synthesized size.
 The block is flat, with one level, so there is no flat timing across a
 hierarchy to add.
 
+### 1 GHz grade
+
+The grade's targets are those of release 1.1 with the clock at 1 GHz, the
+port budgets scaled with the period (specification, section 10.1), the
+SRAMs counted at 3.6 mW and a ceiling of 55,200 placed instances. Its
+figures are given below beside release 1.2's (R15, R16) at 850 MHz. The
+grade's come from run R19 (`make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit d49f722) unless the row names another source, and run R20
+repeated them with the release bars.
+
+| Target | Grade limit | Release 1.2 (R15, R16) | Grade (R19, R20) | Source |
+|---|---|---|---|---|
+| Clock | 1 GHz (1.000 ns) | 850 MHz, met | met in func and shift | sign-off slack |
+| Setup at SS, 0.63 V, 100 C | slack >= 0 | +40.9 ps (func), +933 ps (shift) | +101.2 ps (func), +787 ps (shift) | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | +20.0 ps (SS), +8.9 ps (FF) | +22.4 ps (SS), +9.8 ps (FF) | sign-off slack |
+| Port-register clock skew | 30 ps (specification) | 21.7 ps (sign-off), 22.0 ps at SS (`check_clock`) | 11.3 ps (sign-off), 14.5 ps at SS (`check_clock`) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 31.4 ps | 33.7 ps | sign-off clocks |
+| Power in the workload run | no limit | 54.9 mW at `skip_empty` 0, 54.8 mW at 1 (R14) | 64.8 mW at 0, 64.9 mW at 1 (on R18's views), 51.6 mW of it the SRAMs | sign-off power |
+| Static IR drop per rail | at most 3%, SRAM at 3.6 mW | 0.36% (SRAM at 3 mW) | 0.46% (estimate) | sign-off ir |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off routing and drc |
+| Die area and pins | release 1.1's | 39,366 um2, release 1.1's | 39,366 um2, abstract equal to release 1.1's in size and every pin shape | sign-off goals, `compare_views.py` |
+| Placed instances without fill | 55,200 | 51,721 | 53,698 | `scripts/instance_breakdown.py` |
+| SLVT share of instances | at most 25% (plan 15%) | 5.6% | 9.3% (and 9.3% LVT) | `check_vt_share` |
+| Shapes and vias above M7 | none | none | none | `check_layers` |
+| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | 15.5% / 13.1% | `check_grid_share` |
+| Release request to first writeback | at most 8 cycles | 6 cycles | 6 cycles | testbench workload |
+| Fully dirty drain | at most 2,060 cycles | 2,053 cycles | 2,053 cycles | testbench workload |
+| Intake | at least 4.0 writes a cycle | 4.0 | 4.0 | testbench workload |
+| Race check | one cycle | one cycle | one cycle | specification 3.5, testbench |
+| Scan chains and shift | 16 chains, every flop | 16, all shift | 16, all shift | scan shift simulation |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | sign-off bars | 3 survivors, proved equivalent | 2 survivors (release 1.2's 26 and 28), proved equivalent | sign-off mutants, `tb/README.rst` |
+
+The grade's power rises by 9.9 mW against release 1.2's, almost all of it
+dynamic: the workload takes 12,601 ns at 1 GHz against 14,576 ns at
+850 MHz for nearly the same energy (817 against 800 nJ). The SRAMs' share
+rises by 8.0 mW, the estimate with the clock, and the cells' dynamic power
+by 1.9 mW (17%). The cells' leakage rises by 0.03 mW at TT, from the larger
+share of LVT and SLVT cells that repair chose (`runs/r19_g1000_record.rst`).
+
+The layer report of the grade's routed block (R18, whose DEF R19 rebuilt
+byte for byte) is given below beside release 1.2's.
+
+| Layer | R15 DEF wires and vias | R15 GDS shapes | R18 DEF wires and vias | R18 GDS shapes |
+|---|---|---|---|---|
+| M5 | 250,521 | 213,611 | 218,502 | 188,019 |
+| M6 | 110,111 | 88,714 | 88,068 | 71,424 |
+| M7 | 32,105 | 32,103 | 24,954 | 24,952 |
+| V6 | 21,395 | 47,795 | 16,642 | 43,042 |
+| M8, M9, V7, V8 | none | none | none | none |
+
 ## Documents
 
 - `doc/plan.rst`: specification, floorplan and clocking
@@ -146,6 +223,8 @@ hierarchy to add.
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and where each is covered
 - `eco/eco1/README.rst`: ECO 1's patches, stages and size
+- `grade/g1000/`: the 1 GHz grade's RTL patch, its make include, watch
+  list and fault (specification, section 10)
 - `tb/README.rst`: the testbench, its runs, mutants and ECO 1's runs
 - `runs/`: run table and run records
 - `model/murphi/README.rst`: the Murphi models (`make model`, outside CI)
@@ -171,18 +250,32 @@ signed off.
     make eco1              # ECO 1 on release 1.1's routed database (eco/eco1/README.rst)
     make eco1_views        # hand-off views of the ECO'd block
     make eco1_checks       # the project's checks on the ECO'd block
-    make signoff           # release 1.2: release 1.1's database, ECO 1, its views and
-                           # checks, and signoff run signoff/conilon_dbt_eco1.toml
+    make g1000_src         # the 1 GHz grade's patched RTL and design file under build/conilon_dbt_g1000
+    make g1000_place       # the grade to placement, with its instance breakdown, unit positions and watch list
+    make g1000_views       # the grade's routed layout and hand-off views
+    make g1000_checks      # the project's checks on the grade, its abstract and Liberty against release 1.1's
+    make g1000_rtl_proof   # the grade's RTL proved equal to release 1.2's (g1000_rtl_proof_case: on a fault)
+    make g1000_picture     # picture of the grade's routed block
+    make rebuild_releases  # releases 1.1 and 1.2 rebuilt, routed DEFs compared with R11's and R13's
+    make signoff           # the 1 GHz grade: its views and checks, and
+                           # signoff run signoff/conilon_dbt_g1000.toml
                            # (SIGNOFF_ARGS=--record or --release passes options)
+    make signoff_release_1_2  # release 1.2: release 1.1, ECO 1, its views, checks and sign-off
     make signoff_release_1_1  # release 1.1 alone, as it was signed off
     make model             # Murphi models
     make mutant_proofs     # equivalence proofs of the three mutant survivors
     make eco1_mutant_proofs  # the same proofs on ECO 1's patched RTL
+    make g1000_mutant_proofs # the same proofs on the grade's patched RTL
     make eco1_bench_cases  # RTL faults that three checks of ECO 1's bench must fail on
+    make ci_releases       # release 1.1's and ECO 1's former CI steps
 
 ECO 1's RTL, bench and model changes are patches in `eco/eco1/`, applied
 to copies under the build folder. The checkout's `rtl/`, `tb/` and
-`model/dbt_ref.sv` stay those of release 1.1.
+`model/dbt_ref.sv` stay those of release 1.1. The 1 GHz grade's RTL change
+is a patch in `grade/g1000/` on a copy of ECO 1's patched RTL, and its bench
+and model are ECO 1's. The grade runs release 1.1's flow scripts with
+`FLOW_GRADE=g1000`, which selects its constraints (`constraints/g1000/`) and
+copies release 1.1's pins into its floorplan.
 
 ## Test
 
@@ -190,22 +283,26 @@ to copies under the build folder. The checkout's `rtl/`, `tb/` and
 
 runs the checks of every landing and prints `N passed, M failed`:
 
-1. `signoff run --only lock,design,bench,coverage,mutants` on release 1.1;
-2. the flow through scan stitch and detailed placement, with a layout
-   check that fails on an unconstrained endpoint, a constraint that matches
-   nothing, an illegal macro or an unconnected supply, in both modes;
-3. the equivalence of the placed netlist with the RTL;
-4. `signoff run --early` on the placed DEF, which judges the constraints
-   and the tap rule;
-5. the floorplan check (utilization, outline, keep-outs, channel rows,
-   pin sides and order, macro orientation, chains, routing layers);
-6. `signoff run --only lock,design,bench` of the ECO 1 configuration on the
-   patched copy;
-7. `make eco1_bench_cases`: four RTL faults, each of which one check of the
-   patched bench must fail on (`tb/README.rst`, section 6.3).
+1. `signoff run --only lock,design,bench,coverage,mutants` on the 1 GHz
+   grade's patched RTL;
+2. the grade's flow through scan stitch and detailed placement, with its
+   instance breakdown and watch list, and a layout check that fails on an
+   unconstrained endpoint, a constraint that matches nothing, an illegal
+   macro or an unconnected supply, in both modes;
+3. the equivalence of the grade's placed netlist with its RTL;
+4. `signoff run --early` of the grade on its placed DEF, which judges the
+   constraints and the tap rule;
+5. the floorplan check of the grade (utilization, outline, keep-outs,
+   channel rows, pin sides and order, macro orientation, chains, routing
+   layers);
+6. `make g1000_rtl_proof`: the grade's RTL against release 1.2's;
+7. `make eco1_bench_cases`: four RTL faults, each of which one check of
+   ECO 1's patched bench must fail on (`tb/README.rst`, section 6.3).
 
-The ECO configuration's coverage and mutants run only in `make signoff`.
-A run of `.ci/run` on a clean clone of commit 3e6440f took 17 minutes,
-7 of them in step 6 and 3 s in step 7. Release 1.1's
-coverage and mutants in step 1 suggest that the ECO configuration's would
-add several more.
+Release 1.1's and ECO 1's former steps (release 1.1's RTL sign-off, layout,
+equivalence, early sign-off and floorplan check, and ECO 1's `lock`,
+`design` and `bench`) run in `make ci_releases`, outside CI, and in their
+own `make signoff_release_1_1` and `make signoff_release_1_2`.
+A run of `.ci/run` on a clean clone of commit 70d63c4, with an empty HOME
+and beside run R19's sign-off, passed 7 of 7 steps in 24 minutes, 16 of
+them in step 1.
