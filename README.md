@@ -303,6 +303,7 @@ Release 1.1's and ECO 1's former steps (release 1.1's RTL sign-off, layout,
 equivalence, early sign-off and floorplan check, and ECO 1's `lock`,
 `design` and `bench`) run in `make ci_releases`, outside CI, and in their
 own `make signoff_release_1_1` and `make signoff_release_1_2`.
-A run of `.ci/run` on a clean clone of commit 70d63c4, with an empty HOME
-and beside run R19's sign-off, passed 7 of 7 steps in 24 minutes, 16 of
-them in step 1.
+A run of `.ci/run` on a clean clone of commit 298fa60, with an empty HOME
+on an otherwise idle machine, passed 7 of 7 steps in 23 minutes, 17 of
+them in step 1 (the grade's bench, coverage and mutants). Later commits
+change documents only.
