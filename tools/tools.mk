@@ -46,9 +46,19 @@ mutant_proofs:
 	  $(MUTANT_PROOF_RUN) $$mutant $(RTL_FILES) 2>&1 | tee $(MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
 	done; exit $$status
 
-# The proof must find the difference of a mutant that is not equivalent, and
-# the induction must refuse a copy in which a clock-gate latch is read
-# elsewhere (exit 5, with the reason in the log)
+# A mutant of the write-back queue, which the wrapper does not hold, must be
+# refused (exit 5, with the reason in the log), since its proof would pass
+# whatever the mutant does
+# $(call wrapper_refusal,RUN,NAME,FILES,DIR)
+define wrapper_refusal
+status=0; $(1) $(2) $(3) > $(4)/$(2).log 2>&1 || status=$$?; test $$status -eq 5
+grep "mutant in .*/dbt_wb_queue.sv, which the proof's wrapper does not contain" $(4)/$(2).log
+endef
+
+# The proof must find the difference of a mutant that is not equivalent, the
+# induction must refuse a copy in which a clock-gate latch is read elsewhere
+# (exit 5, with the reason in the log), and the proof must refuse a mutant
+# outside its wrapper
 mutant_proof_cases:
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	$(call expect_fail,$(MUTANT_PROOF_RUN) stuck_low_30 $(RTL_FILES) > $(MUTANT_PROOF_DIR)/stuck_low_30.log 2>&1)
@@ -56,6 +66,7 @@ mutant_proof_cases:
 	status=0; $(MUTANT_PROOF_RUN) latch_read $(RTL_FILES) > $(MUTANT_PROOF_DIR)/latch_read.log 2>&1 \
 	  || status=$$?; test $$status -eq 5
 	grep 'flat copy mutant: a clock-gate latch drives more than its gate' $(MUTANT_PROOF_DIR)/latch_read.log
+	$(call wrapper_refusal,$(MUTANT_PROOF_RUN),accept_on_ready,$(RTL_FILES),$(MUTANT_PROOF_DIR))
 
 # ECO 1: the same proofs on the patched copy of the RTL, in the ECO's build
 # folder. The bitmap and scanner are proved with free ports, so the proofs
@@ -73,7 +84,8 @@ eco1_mutant_proofs: eco1_rtl
 	done; exit $$status
 
 # 1 GHz grade: the same proofs on the grade's copy, whose bitmap and scanner
-# are release 1.2's
+# are release 1.2's. The grade's fault of the queue count must be refused
+# first, which takes a few seconds.
 G1000_MUTANT_PROOF_DIR = $(G1000_OUT)/mutant_proofs
 G1000_MUTANT_PROOF_RUN = OUT=$(OUT) THREADS=$(MUTANT_PROOF_THREADS) PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) \
   PROOF_DIR=$$(readlink -f $(G1000_MUTANT_PROOF_DIR)) tclsh tools/mutant_proofs/prove.tcl
@@ -82,6 +94,7 @@ G1000_MUTANT_PROOF_RUN = OUT=$(OUT) THREADS=$(MUTANT_PROOF_THREADS) PROOF_BUDGET
 
 g1000_mutant_proofs: g1000_rtl
 	@mkdir -p $(G1000_MUTANT_PROOF_DIR)
+	$(call wrapper_refusal,$(G1000_MUTANT_PROOF_RUN),accept_without_valid,$(G1000_RTL_FILES),$(G1000_MUTANT_PROOF_DIR))
 	@status=0; for mutant in $(MUTANT_PROOFS); do \
 	  $(G1000_MUTANT_PROOF_RUN) $$mutant $(G1000_RTL_FILES) 2>&1 | tee $(G1000_MUTANT_PROOF_DIR)/$$mutant.log || status=1; \
 	done; exit $$status

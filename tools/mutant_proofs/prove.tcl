@@ -129,13 +129,8 @@ endmodule"
 close $handle
 set pair_file [file join $input_dir $pair_top.sv]
 
-# A SystemVerilog proof file asks for k-induction instead of eqcheck
-if {[file extension [lindex $hints_file 0]] eq ".sv"} {
-  source [file join $proof_tools induct.tcl]
-}
-
 # ----------------------------------------------------------------------------
-# Reference, mutant netlist and hints
+# Files of the wrapper
 # ----------------------------------------------------------------------------
 
 set libraries [lmap lib $slow_libs {file normalize $lib}]
@@ -153,9 +148,57 @@ proc reference {files out} {
   if {[regexp -line {^undriven .*} $findings found]} {
     fail "$out: $found"
   }
+  return $findings
 }
 
-reference [concat $rtl_files [list $pair_file]] [file join $input_dir reference.v]
+set findings [reference [concat $rtl_files [list $pair_file]] [file join $input_dir reference.v]]
+
+# A mutant in a file that the wrapper never reads leaves both copies alike,
+# and its proof would pass whatever the mutant does. The modules in use come
+# from the findings of the original's reference, and a file counts if it
+# declares one of them.
+set used_modules [lmap {- module} [regexp -all -inline -line {^module (\S+)$} $findings] {set module}]
+if {[catch {package require json} message]} {
+  fail "no Tcl json package: $message"
+}
+set declared_dir [file join $input_dir declared]
+file mkdir $declared_dir
+set wrapper_files {}
+foreach path $rtl_files {
+  set declared_file [file join $declared_dir [file tail $path].json]
+  if {[catch {exec gatesyn ports -o $declared_file $path 2> $declared_file.log}]} {
+    fail "no module list of $path, see $declared_file.log"
+  }
+  set handle [open $declared_file]
+  set text [read $handle]
+  close $handle
+  if {[catch {dict keys [dict get [json::json2dict $text] modules]} declared]} {
+    fail "$declared_file holds no module list: $declared"
+  }
+  foreach module $declared {
+    if {$module in $used_modules} {
+      lappend wrapper_files [file normalize $path]
+      break
+    }
+  }
+}
+if {![llength $wrapper_files]} {
+  fail "no RTL file declares a module of $pair_top"
+}
+puts "wrapper $pair_top reads [join [lmap path $wrapper_files {file tail $path}] {, }]"
+if {[file normalize $mutated_file] ni $wrapper_files} {
+  fail "mutant in $mutated_file, which the proof's wrapper does not contain"
+}
+
+# A SystemVerilog proof file asks for k-induction instead of eqcheck
+if {[file extension [lindex $hints_file 0]] eq ".sv"} {
+  source [file join $proof_tools induct.tcl]
+}
+
+# ----------------------------------------------------------------------------
+# Reference, mutant netlist and hints
+# ----------------------------------------------------------------------------
+
 reference [concat $mutant_files [list $pair_file]] [file join $input_dir mutant_reference.v]
 
 # Registers keep their names and polarity, which the hints rely on
