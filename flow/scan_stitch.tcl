@@ -270,6 +270,33 @@ for {set band 0} {$band < $core_chains} {incr band} {
 }
 set chains($ring_chain) [settle_end [serpentine $ring_flops]]
 
+# The flops of a spare island follow each other on the first one's chain, so
+# that an island adds at most two links between clock branches
+foreach index [lsort -integer [array names chains]] {
+  foreach inst $chains($index) {
+    if {[regexp {^(spare_[a-z0-9]+_(?:ring)?flop)_(\d+)$} [$inst getName] -> stem number]} {
+      lappend spare_flops($stem) [list $index $inst $number]
+    }
+  }
+}
+foreach stem [lsort [array names spare_flops]] {
+  set members [lsort -integer -index 2 $spare_flops($stem)]
+  lassign [lindex $members 0] index lead
+  foreach member [lrange $members 1 end] {
+    lassign $member other inst
+    set position [lsearch -exact $chains($other) $inst]
+    set chains($other) [lreplace $chains($other) $position $position]
+    set position [lsearch -exact $chains($index) $lead]
+    set chains($index) [linsert $chains($index) [expr {$position + 1}] $inst]
+    set lead $inst
+  }
+}
+if {[array size spare_flops]} {
+  foreach index [array names chains] {
+    set chains($index) [settle_end $chains($index)]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
