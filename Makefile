@@ -49,7 +49,7 @@ endef
 
 .PHONY: FORCE all tech synth floorplan pdn scan_swap global_place scan_stitch place \
         cts route eco final views check_views check_views_cases picture layout_checks check_cases check_layout equiv signoff \
-        signoff_release_1_1 signoff_release_1_2 ci ci_releases clean
+        signoff_release_1_1 signoff_release_1_2 signoff_release_1_3 ci ci_releases clean
 
 all: place
 
@@ -103,7 +103,14 @@ $(eval $(call layout_stage,floorplan,2,IN_NETLIST,$(OUT)/1_synth.v))
 $(eval $(call layout_stage,pdn,3,IN_DB,$(OUT)/2_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,4,IN_DB,$(OUT)/3_pdn.odb))
 $(eval $(call layout_stage,global_place,5,IN_DB,$(OUT)/4_scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,6,IN_DB,$(OUT)/5_global_place.odb))
+
+# A build with spare cells (FLOW_SPARES) places them after global placement,
+# ahead of the stitch
+FLOW_SPARES  ?=
+STITCH_INPUT := $(if $(FLOW_SPARES),$(OUT)/5_spares.odb,$(OUT)/5_global_place.odb)
+
+$(eval $(call layout_stage,spares,5,IN_DB,$(OUT)/5_global_place.odb))
+$(eval $(call layout_stage,scan_stitch,6,IN_DB,$(STITCH_INPUT)))
 
 # Detailed placement and repair
 place: $(OUT)/7_place.odb
@@ -319,36 +326,46 @@ SIGNOFF    = signoff run signoff/conilon_dbt.toml -j $(THREADS)
 ECO_SIGNOFF = signoff run signoff/conilon_dbt_eco1.toml -j $(THREADS)
 comma     := ,
 
-# $(call ci_step,NAME,COMMAND)
+# $(call ci_step,NAME,COMMAND): runs the step and writes its result line
 define ci_step
 start=$$(date +%s); \
-if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then result=pass; passed=$$((passed + 1)); \
-else result=FAIL; failed=$$((failed + 1)); fi; \
-printf '%-18s %-4s %5d s\n' $(1) $$result $$(($$(date +%s) - start));
+if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+printf '%-20s %-4s %5d s\n' $(1) $$result $$(($$(date +%s) - start)) > $(CI_DIR)/$(1).result;
 endef
 
+# Every result line in step order, then the count; fails if a step failed
+define ci_verdict
+cat $(CI_DIR)/*.result; \
+passed=$$(grep -c ' pass ' $(CI_DIR)/*.result | awk -F: '{sum += $$NF} END {print sum}'); \
+failed=$$(grep -c ' FAIL ' $(CI_DIR)/*.result | awk -F: '{sum += $$NF} END {print sum}'); \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# The RTL sign-off of the base, the longest step, runs beside the layout
+# steps once the sources are made
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	$(call ci_step,1_g1000_rtl,$(MAKE) g1000_src OUT=$(OUT) THREADS=$(THREADS) && \
-	  $(G1000_SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/g1000_rtl) \
-	$(call ci_step,2_g1000_layout,$(MAKE) g1000_place OUT=$(OUT) THREADS=$(THREADS) && \
-	  $(G1000_MAKE) check_layout) \
-	$(call ci_step,3_g1000_equiv,$(G1000_MAKE) equiv -o $(G1000_OUT)/7_place.odb) \
-	$(call ci_step,4_g1000_early,$(G1000_SIGNOFF) --early $(G1000_OUT)/7_place.def --out $(CI_DIR)/g1000_early) \
-	$(call ci_step,5_g1000_floorplan,START_DEF=$(G1000_OUT)/4_scan_swap.def PLACED_DEF=$(G1000_OUT)/7_place.def \
-	  OUT=$(G1000_OUT) FLOW_GRADE=g1000 openroad -no_init -exit scripts/check_floorplan.tcl) \
+	@$(MAKE) spares_src OUT=$(OUT) THREADS=$(THREADS) > $(CI_DIR)/0_spares_src.log 2>&1 || \
+	  printf '%-20s %-4s %5d s\n' 0_spares_src FAIL 0 > $(CI_DIR)/0_spares_src.result; \
+	{ $(call ci_step,1_spares_rtl,$(SPARES_SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	  --out $(CI_DIR)/spares_rtl) } & \
+	$(call ci_step,2_spares_layout,$(MAKE) spares_place OUT=$(OUT) THREADS=$(THREADS) && \
+	  $(SPARES_MAKE) check_layout) \
+	$(call ci_step,3_spares_equiv,$(SPARES_MAKE) equiv -o $(SPARES_OUT)/7_place.odb) \
+	$(call ci_step,4_spares_early,$(SPARES_SIGNOFF) --early $(SPARES_OUT)/7_place.def --out $(CI_DIR)/spares_early) \
+	$(call ci_step,5_spares_floorplan,START_DEF=$(SPARES_OUT)/4_scan_swap.def PLACED_DEF=$(SPARES_OUT)/7_place.def \
+	  OUT=$(SPARES_OUT) FLOW_GRADE=g1000 FLOW_SPARES=1 openroad -no_init -exit scripts/check_floorplan.tcl) \
 	$(call ci_step,6_g1000_rtl_proof,$(MAKE) g1000_rtl_proof OUT=$(OUT) THREADS=$(THREADS)) \
 	$(call ci_step,7_eco1_bench_cases,$(MAKE) eco1_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	wait; \
+	$(ci_verdict)
 
 # Release 1.1's and ECO 1's steps, which CI ran until the grade took its time
 ci_releases: CI_DIR = $(OUT)/ci_releases
 ci_releases:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	$(call ci_step,1_rtl_signoff,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	@$(call ci_step,1_rtl_signoff,$(SIGNOFF) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  --out $(CI_DIR)/rtl_signoff) \
 	$(call ci_step,2_layout,$(MAKE) place check_layout OUT=$(OUT) THREADS=$(THREADS)) \
 	$(call ci_step,3_equiv,$(MAKE) equiv OUT=$(OUT) THREADS=$(THREADS) -o $(EQUIV_DB)) \
@@ -357,8 +374,7 @@ ci_releases:
 	  openroad -no_init -exit scripts/check_floorplan.tcl) \
 	$(call ci_step,6_eco1_signoff,$(MAKE) eco1_src OUT=$(OUT) THREADS=$(THREADS) && \
 	  $(ECO_SIGNOFF) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/eco1_signoff) \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(ci_verdict)
 
 # ----------------------------------------------------------------------------
 # Project checks of the final layout
@@ -474,14 +490,42 @@ SIGNOFF_ARGS ?=
 DRY_RUN     := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff_log  = $(if $(DRY_RUN),/dev/null,$(1)/$(2))
 
-# The 1 GHz grade: its build and views, then the project's checks on them
-# with the rebuild of releases 1.1 and 1.2, beside the grade's sign-off. The
-# checks write nothing that the sign-off reads, so they run in the
-# background, and the last step waits for their exit status.
+# Release 1.4, the tape-out base: its build and views, then the project's
+# checks on them with the rebuild of the earlier releases, beside the
+# sign-off of the one routed database at 1 GHz and at 850 MHz. The checks
+# and the 850 MHz sign-off write nothing that the 1 GHz sign-off reads, so
+# they run in the background, and the last step waits for their exit status.
+# Each sign-off takes SIGNOFF_JOBS threads.
+SIGNOFF_JOBS        ?= 6
+SPARES_SIGNOFF       = signoff run $(SPARES_TOML) -j $(SIGNOFF_JOBS)
+SPARES_850_SIGNOFF   = signoff run $(SPARES_850_TOML) -j $(SIGNOFF_JOBS)
+SPARES_SIGNOFF_DIR   = $(SPARES_OUT)/signoff_run
+
+signoff:
+	@mkdir -p $(SPARES_SIGNOFF_DIR) && rm -f $(SPARES_SIGNOFF_DIR)/failed $(SPARES_SIGNOFF_DIR)/*.status
+	+$(MAKE) spares_views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(SPARES_SIGNOFF_DIR),build.log) \
+	  || echo views >> $(call signoff_log,$(SPARES_SIGNOFF_DIR),failed)
+	+{ status=0; $(MAKE) -k spares_checks g1000_mutant_proofs g1000_rtl_proof g1000_rtl_proof_case rebuild_releases \
+	  OUT=$(OUT) THREADS=$(THREADS) REBUILD_REPORT=$(SPARES_OUT)/reports/rebuild_releases.txt || status=$$?; \
+	  echo $$status > $(call signoff_log,$(SPARES_SIGNOFF_DIR),checks.status); } \
+	  > $(call signoff_log,$(SPARES_SIGNOFF_DIR),checks.log) 2>&1 &
+	{ status=0; $(SPARES_850_SIGNOFF) $(SIGNOFF_ARGS) || status=$$?; \
+	  echo $$status > $(call signoff_log,$(SPARES_SIGNOFF_DIR),signoff_850.status); } \
+	  > $(call signoff_log,$(SPARES_SIGNOFF_DIR),signoff_850.log) 2>&1 &
+	$(SPARES_SIGNOFF) $(SIGNOFF_ARGS) 2>&1 | tee $(call signoff_log,$(SPARES_SIGNOFF_DIR),signoff.log) \
+	  || echo signoff >> $(call signoff_log,$(SPARES_SIGNOFF_DIR),failed)
+	@for step in signoff_850 checks; do \
+	  while ! test -s $(SPARES_SIGNOFF_DIR)/$$step.status; do sleep 10; done; \
+	  tail -n 3 $(SPARES_SIGNOFF_DIR)/$$step.log; \
+	  test "$$(cat $(SPARES_SIGNOFF_DIR)/$$step.status)" = 0 || echo $$step >> $(SPARES_SIGNOFF_DIR)/failed; \
+	done
+	@if test -e $(SPARES_SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(SPARES_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
+
+# Release 1.3, the 1 GHz grade, as it was signed off
 G1000_SIGNOFF     = signoff run $(G1000_TOML) -j $(THREADS)
 G1000_SIGNOFF_DIR = $(G1000_OUT)/signoff_run
 
-signoff:
+signoff_release_1_3:
 	@mkdir -p $(G1000_SIGNOFF_DIR) && rm -f $(G1000_SIGNOFF_DIR)/failed $(G1000_SIGNOFF_DIR)/checks.status
 	+$(MAKE) g1000_views OUT=$(OUT) THREADS=$(THREADS) 2>&1 | tee $(call signoff_log,$(G1000_SIGNOFF_DIR),build.log) \
 	  || echo views >> $(call signoff_log,$(G1000_SIGNOFF_DIR),failed)
@@ -493,7 +537,7 @@ signoff:
 	@while ! test -s $(G1000_SIGNOFF_DIR)/checks.status; do sleep 10; done; \
 	tail -n 3 $(G1000_SIGNOFF_DIR)/checks.log; \
 	test "$$(cat $(G1000_SIGNOFF_DIR)/checks.status)" = 0 || echo checks >> $(G1000_SIGNOFF_DIR)/failed
-	@if test -e $(G1000_SIGNOFF_DIR)/failed; then echo "make signoff: failed steps: $$(cat $(G1000_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
+	@if test -e $(G1000_SIGNOFF_DIR)/failed; then echo "make signoff_release_1_3: failed steps: $$(cat $(G1000_SIGNOFF_DIR)/failed | tr '\n' ' ')"; exit 1; fi
 
 # Release 1.2 (ECO 1): release 1.1's database, the ECO on it, the ECO'd
 # block's views and the project's checks on them, then the ECO's sign-off
@@ -538,3 +582,4 @@ clean:
 include eco/eco1/eco1.mk
 include grade/g1000/g1000.mk
 include tools/g1000_proof.mk
+include spares/spares.mk
