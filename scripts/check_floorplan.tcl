@@ -646,6 +646,87 @@ check "scan chains" {
 }
 
 # ------------------------------------------------------------------------------
+# Spare islands
+# ------------------------------------------------------------------------------
+
+# A build with spare cells (FLOW_SPARES) holds each island as one fixed block
+# in its own region's rows, within 3 um of the grid point that the spare
+# stage derives from the rows
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+  source [file join [file dirname [file dirname $check_script]] flow spare_grid.tcl]
+  set spare_reach   33.0
+  set island_offset 3.0
+  set island_width  5.0
+  set island_height 1.2
+
+  check "spare islands" {
+    set regions [spare_regions $block]
+    set planned [spare_grid $block $regions $spare_reach]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_([a-z0-9]+)_} [$inst getName] -> island]} {
+        dict lappend members $island $inst
+      }
+    }
+
+    set faults {}
+    set farthest 0.0
+    set worst_offset 0.0
+    set cells 0
+    foreach entry $planned {
+      lassign $entry name region cx cy reach
+      set farthest [expr {max($farthest, $reach)}]
+      if {![dict exists $members $name]} {
+        lappend faults "island $name is missing"
+        continue
+      }
+      set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+      foreach inst [dict get $members $name] {
+        incr cells
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+        if {![$inst isFixed]} {
+          lappend faults "[$inst getName] is not fixed"
+        }
+        set inside 0
+        foreach row [dict get $regions $region] {
+          set row_box [$row getBBox]
+          if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          lappend faults "[$inst getName] is outside the rows of region $region"
+        }
+      }
+      set offset [expr {[um [expr {abs(($x0 + $x1) / 2 - $cx) + abs(($y0 + $y1) / 2 - $cy)}]]}]
+      set worst_offset [expr {max($worst_offset, $offset)}]
+      if {$offset > $island_offset} {
+        lappend faults [format "island %s stands %.1f um from its grid point" $name $offset]
+      }
+      if {[um [expr {$x1 - $x0}]] > $island_width || [um [expr {$y1 - $y0}]] > $island_height} {
+        lappend faults [format "island %s spans %.2f x %.2f um" $name [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+      }
+      dict unset members $name
+    }
+    foreach name [dict keys $members] {
+      lappend faults "island $name is not on the grid"
+    }
+    if {$farthest > $spare_reach} {
+      lappend faults [format "a point of a region lies %.1f um from every grid point" $farthest]
+    }
+    result "spare islands" [expr {[llength $faults] == 0}] \
+      [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : [format \
+        "%d islands, %d cells, each within %.1f um of its grid point, no point of a region over %.1f um from one" \
+        [llength $planned] $cells $worst_offset $farthest]}]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

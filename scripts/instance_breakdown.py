@@ -28,6 +28,7 @@ CLASSES = [
     ("repair",        "Timing repair cells"),
     ("tie",           "Tie cells"),
     ("logic",         "Logic"),
+    ("spare",         "Spare cells (spare_*)"),
 ]
 
 UNITS = {
@@ -61,6 +62,7 @@ REPAIR_PREFIXES = {
 
 HOLD_PATHS = [
     ("port_d",       "input port to flop D"),
+    ("spare_si",     "scan link from or to a spare flop"),
     ("flop_si",      "flop to scan-in SI"),
     ("port_si",      "scan-in port to SI"),
     ("sram",         "into SRAM pins"),
@@ -76,6 +78,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB)")
 TIE = re.compile(r"^TIE")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_NAME = re.compile(r"^spare_[a-z0-9]+_([a-z0-9]+)_\d+$")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 TOOL_NAME = re.compile(r"^([a-z][a-z_]*?)_?\d+$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|sram_clock_buf_)")
@@ -339,6 +342,10 @@ def hold_path(netlist, instance):
             if any(netlist.is_sram(item) for item, _ in sinks_of(netlist.output_net(load))):
                 return "sram_gate"
     flop_pins = {pin for load, pin in sinks if netlist.is_flop(load)}
+    spare_link = SPARE_NAME.match(source) is not None or any(
+        pin == "SI" and SPARE_NAME.match(load) for load, pin in sinks)
+    if "SI" in flop_pins and spare_link and not from_port:
+        return "spare_si"
     if "SI" in flop_pins:
         if from_port:
             return "port_si"
@@ -360,8 +367,12 @@ def classify(netlist):
         tool = TOOL_NAME.match(instance)
         prefix = tool.group(1) if tool else None
 
+        spare = SPARE_NAME.match(instance)
+
         if FILL.match(master):
             found = ("fill", master.split("_")[0])
+        elif spare:
+            found = ("spare", spare.group(1))
         elif TAP.match(master):
             found = ("endcap" if instance.startswith("PHY_EDGE_ROW") else "tap", None)
         elif netlist.masters[master]["class"] == "BLOCK":
@@ -504,6 +515,9 @@ def main():
                         help="kit folder holding lef/ (default: the ASAP7 kit under FLOW_HOME)")
     parser.add_argument("--max-placed", type=int,
                         help="ceiling on placed instances without fill; a count above it fails")
+    parser.add_argument("--growth", type=int,
+                        help="instances that a reference build gained from this DEF's stage to its final "
+                             "layout; the count plus this projects the final count, which --max-placed judges")
     args = parser.parse_intermixed_args()
 
     def_file = args.def_file or os.path.join(args.build, "11_final.def")
@@ -606,17 +620,31 @@ def main():
     out.append(table(["Path", "Buffers", "Area (um2)"] + power_header, rows))
 
     if power:
-        out.extend(power_tables(by_class, report))
+        out.extend(power_tables(by_class, by_detail, report))
 
+    spares = sorted({detail for name, detail in classes.values() if name == "spare"})
+    if spares:
+        out.append("Spare cells by function:\n")
+        rows = detail_rows("spare", [(detail, detail) for detail in spares], power)
+        rows.append(["Total", count(by_class["spare"][0]), area(by_class["spare"][1])] +
+                    ([milliwatts(sum(by_class["spare"][2:]))] if power else []))
+        out.append(table(["Function", "Cells", "Area (um2)"] + power_header, rows))
+
+    judged = placed_count
+    if args.growth is not None:
+        judged = placed_count + args.growth
+        out.append(f"Projected final count: {placed_count:,} placed now plus {args.growth:,} grown "
+                   f"by the reference build from this stage, {judged:,}")
     if args.max_placed is not None:
-        verdict = "PASS" if placed_count <= args.max_placed else "FAIL"
-        out.append(f"Placed instances without fill: {placed_count:,} of at most {args.max_placed:,}: {verdict}")
+        verdict = "PASS" if judged <= args.max_placed else "FAIL"
+        what = "Projected final instances" if args.growth is not None else "Placed instances"
+        out.append(f"{what} without fill: {judged:,} of at most {args.max_placed:,}: {verdict}")
 
     print("\n".join(out))
-    return 0 if args.max_placed is None or placed_count <= args.max_placed else 1
+    return 0 if args.max_placed is None or judged <= args.max_placed else 1
 
 
-def power_tables(by_class, report):
+def power_tables(by_class, by_detail, report):
     sums = [sum(by_class[name][index] for name, _ in CLASSES + [("fill", "")]) for index in (2, 3, 4)]
     instance_total = sum(sums)
     sram = by_class["sram"]
@@ -629,7 +657,9 @@ def power_tables(by_class, report):
         ("macro_power_mw", sram_liberty + added, report["macro_power_mw"]),
         ("power_mw", instance_total + added, report["power_mw"]),
         ("clock_power_mw", sum(by_class["clock"][2:]), report["clock_power_mw"]),
-        ("sequential_power_mw", sum(by_class["flop"][2:]), report["sequential_power_mw"]),
+        ("sequential_power_mw", sum(by_class["flop"][2:]) + sum(
+            sum(by_detail[("spare", function)][2:]) for function in ("flop", "ringflop")),
+         report["sequential_power_mw"]),
         ("power_mw by group", report["clock_power_mw"] + report["sequential_power_mw"] +
          report["combinational_power_mw"] + report["macro_power_mw"] + report["pad_power_mw"],
          report["power_mw"]),
