@@ -145,24 +145,28 @@ g1000_flow_checks: g1000_views
 	  XCHECK_NETLIST=$(G1000_OUT)/11_final.v EQUIV_DB=$(G1000_OUT)/10_eco.odb
 
 # ----------------------------------------------------------------------------
-# Releases 1.1 and 1.2 after a change of a shared flow script
+# Earlier releases after a change of a shared flow script
 # ----------------------------------------------------------------------------
 
-# Both routed DEFs are rebuilt and must equal those of runs R11 and R13 byte
-# for byte
+# Each release's routed DEF is rebuilt and must equal that of its run byte
+# for byte: R11 (release 1.1), R13 (release 1.2) and R19 (release 1.3)
 RELEASE_1_1_DEF_SHA256 := ded1956d077efcc8695b23855a51b9e6646eefac0fb240e7c029af4bab898f64
 RELEASE_1_2_DEF_SHA256 := 7889c16f929d1af5521b711dcd3a6cc4a7b2a895b4f0c2e49363d591d2b490c5
-REBUILD_REPORT         := $(G1000_OUT)/reports/rebuild_releases.txt
+RELEASE_1_3_DEF_SHA256 := e946531a5ee6e8c93f54c617cdb656ebb7379b58767006b93d77985d79006172
+REBUILD_REPORT         ?= $(G1000_OUT)/reports/rebuild_releases.txt
+REBUILD_PAIRS           = "release 1.1:$(OUT)/11_final.def:$(RELEASE_1_1_DEF_SHA256)" \
+                          "release 1.2:$(ECO_OUT)/11_final.def:$(RELEASE_1_2_DEF_SHA256)" \
+                          "release 1.3:$(G1000_OUT)/11_final.def:$(RELEASE_1_3_DEF_SHA256)"
 
 rebuild_releases:
 	+$(MAKE) final OUT=$(OUT) THREADS=$(THREADS)
 	+$(MAKE) eco1_src eco1 eco1_views OUT=$(OUT) THREADS=$(THREADS)
+	+$(MAKE) g1000_final OUT=$(OUT) THREADS=$(THREADS)
 	@mkdir -p $(dir $(REBUILD_REPORT))
-	@for pair in "release 1.1:$(OUT)/11_final.def:$(RELEASE_1_1_DEF_SHA256)" \
-	            "release 1.2:$(ECO_OUT)/11_final.def:$(RELEASE_1_2_DEF_SHA256)"; do \
-	  IFS=: read -r release def expected <<< "$$pair"; \
-	  actual=$$(sha256sum $$def | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "$$release: $$def sha256 $$actual, identical"; \
-	  else echo "$$release: $$def sha256 $$actual, expected $$expected: DIFFERENT"; status=1; fi; \
+	@for pair in $(REBUILD_PAIRS); do \
+	  IFS=: read -r release file expected <<< "$$pair"; \
+	  actual=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "$$release: $$file sha256 $$actual, identical"; \
+	  else echo "$$release: $$file sha256 $$actual, expected $$expected: DIFFERENT"; status=1; fi; \
 	done | tee $(REBUILD_REPORT); \
 	! grep -q DIFFERENT $(REBUILD_REPORT)
