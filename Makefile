@@ -228,12 +228,14 @@ check_views_cases: scripts/make_view_faults.py $(FINAL).def $(FINAL).pg.v $(FINA
 	$(call view_fault,spef,netlist/func/fast,SPEF_VIEW=$(VIEW_FAULTS)/missing_net_fast.spef,parasitics/fast)
 
 # Picture of the routed block for the README: cells, SRAMs, the supply grid
-# from M3 up and the clock tree, with signal wiring hidden
-PICTURE ?= $(OUT)/routed.png
+# from M3 up and the clock tree, with signal wiring hidden. PICTURE_MARKED
+# marks groups of instances (see scripts/layout_picture.tcl).
+PICTURE        ?= $(OUT)/routed.png
+PICTURE_MARKED ?=
 
 picture: $(FINAL).def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def PICTURE=$(PICTURE) OUT=$(OUT) \
-	  HIDDEN_LAYERS="M1 M2 V1" HIDDEN_NETS="Signal Reset" \
+	  HIDDEN_LAYERS="M1 M2 V1" HIDDEN_NETS="Signal Reset" MARKED='$(PICTURE_MARKED)' \
 	  openroad -no_init -exit -threads $(THREADS) scripts/layout_picture.tcl > $(OUT)/logs/picture.log 2>&1
 	@test -s $(PICTURE)
 

@@ -24,6 +24,30 @@ set hidden_nets {}
 if {[info exists ::env(HIDDEN_NETS)]} {
   set hidden_nets $::env(HIDDEN_NETS)
 }
+# Groups of instances too small to see, such as islands of spare cells, get a
+# marker at their centre: MARKED is a regular expression whose first group
+# names the group
+set markers {}
+if {[info exists ::env(MARKED)] && $::env(MARKED) ne ""} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::env(MARKED) [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      dict lappend groups $group [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {group points} $groups {
+    set x 0.0
+    set y 0.0
+    foreach {px py} $points {
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [expr {[llength $points] / 2}]
+    lappend markers [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+  }
+}
 gui::show {
   gui::set_display_controls "*"                   visible false
   gui::set_display_controls "Layers/*"            visible true
@@ -33,11 +57,15 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar"      visible true
   gui::set_display_controls "Misc/Detailed view"  visible true
+  gui::set_display_controls "Misc/Labels"         visible true
   foreach kind $::hidden_nets {
     gui::set_display_controls "Nets/$kind" visible false
   }
   foreach layer $::hidden {
     gui::set_display_controls "Layers/$layer" visible false
+  }
+  foreach {x y} $::markers {
+    gui::add_label $x $y "X" center yellow 14
   }
   gui::fit
   save_image -width 600 $::picture

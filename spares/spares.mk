@@ -72,7 +72,7 @@ spares_views: spares_cts
 	+$(SPARES_MAKE) views
 
 spares_picture: spares_views
-	+$(SPARES_MAKE) picture PICTURE=$(SPARES_OUT)/routed.png
+	+$(SPARES_MAKE) picture PICTURE=$(SPARES_OUT)/routed.png PICTURE_MARKED='^(spare_[a-z0-9]+)_'
 
 # Fault build of the crossings check: the floorplan of the resynthesized
 # netlist stands in for the final layout
