@@ -81,7 +81,11 @@ def main():
 
     if errors:
         sys.exit(f"merge_gds: {errors} errors, no GDS written")
-    merged.write(args.out)
+    # No timestamps, so that a rebuild writes the same bytes
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge_gds: wrote {args.out}")
 
 
