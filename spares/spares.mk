@@ -10,6 +10,13 @@ SPARES_CEILING  := 55200
 .PHONY: spares_src spares_place spares_cts spares_views spares_checks spares_instances spares_compare_views \
         spares_flow_checks spares_check spares_check_cases spares_timing spares_picture spares_fault_floorplan
 
+# The tape-out base's routed DEF and GDS, which every rebuild must equal
+# (runs R21 to R23)
+RELEASE_1_4_DEF_SHA256 := 5b2eca72a38b5943ea9d09dd2e8e940984cbf8df7619be733d19e545dd33a52a
+RELEASE_1_4_GDS_SHA256 := 63727b10728b6cb21d60b302a82b1fd6c26759686f59992a4cf2ffe0c6f9dc4f
+REBUILD_PAIRS          += "release 1.4 DEF:$(SPARES_OUT)/11_final.def:$(RELEASE_1_4_DEF_SHA256)" \
+                          "release 1.4 GDS:$(SPARES_OUT)/11_final.gds:$(RELEASE_1_4_GDS_SHA256)"
+
 # ----------------------------------------------------------------------------
 # Instance gate
 # ----------------------------------------------------------------------------
