@@ -225,3 +225,46 @@ classes), the SRAM power of 3.6 mW, the port-register skew bar of 30 ps,
 hold, which does not depend on the period, the cycle targets under a change
 that moves a register, and byte-identical rebuilds of releases 1.1 and 1.2
 when changes to shared scripts are switched on only for the grade.
+
+6 Review of the tape-out base with spare cells
+==============================================
+
+The tape-out base (plan, section 11) was reviewed against the floorplan,
+release 1.3's run records and the rule that a metal-only change must find
+its spares within 40 um. The plan was fixed as below. The table gives each
+finding, its fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The channels carry a 50% placement blockage until detailed placement, and the legalizer treats every blockage as closed. A spare stage that legalizes before then pushes the eight channel islands below the row, and a mask-bank cell at the top of channel 0 is then about 86 um from the nearest spare
+     - serious
+     - The spare stage removes the channels' partial blockages as detailed placement does, then places each island on free sites of its own region's rows (plan 11.3)
+     - the spare check on the placed and final layouts of R21 (every channel island in its channel's rows) and the floorplan check of CI, which holds each island in its region's rows
+   * - S2
+     - The tape-out base had no rebuild hash, so a later edit to the spare stage could move an island, and a metal-only change would be checked against a base that differs from the masks
+     - serious
+     - The release run records the sha256 of release 1.4's routed DEF and GDS, and the rebuild check of the releases covers release 1.4 from then on (plan 11.7)
+     - ``make rebuild_releases``, which rebuilt releases 1.1, 1.2 and 1.3 byte for byte in R21's working tree
+   * - S3
+     - 55,200 less 53,698 leaves 1,502, the spares take about 460, and a change of pin positions alone moved release 1.3's final count by 1,698 (R17 to R18). Each island also adds up to two scan links between gated and ungated branches
+     - serious
+     - Every placement and the clock tree stage report the count by class and project the final count with release 1.3's growth, a projection above the ceiling stops the build, the island's two flops follow each other on their chain, and the hold buffers on their links are counted (plan 11.4)
+     - the count gate of ``make spares_place`` and ``make spares_cts`` and the final ceiling of ``make spares_instances``: R21 projected 53,232 and 53,641 and placed 54,143, with 26 hold buffers on spare links
+   * - S4
+     - A 40 x 36 um grid puts a point 38 um from the nearest island centre, and an island of x1 cells is about 7.6 um of row, so the 40 um rule fails on an ordinary layout, or passes only when measured to centres
+     - serious
+     - A grid whose farthest point lies at most 33 um from an island centre (27 islands, 463 instances), each island one block of three rows, and distances measured to the placed spare cell (plan 11.2)
+     - the spare check: in R21 the farthest functional cell lay 33.7 um from a spare of its least common function, and the farthest ring register 27.9 um from a ``ring_clk`` spare flop
+   * - S5
+     - The base's capacity for a metal-only change was not stated, and ECO 1's 228 gates could not be redone in metal on it
+     - minor
+     - The specification states the spares of each kind within 40 um of each unit, and every proposed metal-only change is judged against them (plan 11.5)
+     - the capacity table of the spare check (R21)

@@ -785,8 +785,9 @@ Target                   Runs
 ``g1000_watch``          setup slack of the watched paths (``g1000_watch_case``: on a fault)
 ``g1000_views``          final layout and views
 ``g1000_checks``         release flow's checks, abstract and Liberty against release 1.1
-``rebuild_releases``     releases 1.1 and 1.2 rebuilt, DEFs compared with R11's and R13's
-``signoff``              sign-off of the grade
+``rebuild_releases``     releases 1.1, 1.2 and 1.3 rebuilt, DEFs compared with R11's, R13's
+                         and R19's
+``signoff_release_1_3``  sign-off of the grade
 ``signoff_release_1_2``  sign-off of release 1.2
 ``signoff_release_1_1``  sign-off of release 1.1
 ======================== ==================================================================
@@ -797,3 +798,235 @@ check. The power of the workload run is reported at 1 GHz with
 ``skip_empty`` at 0 and at 1, against release 1.2's 54.9 mW, with its
 dynamic and leakage parts and the SLVT share behind the rise. No power limit
 is set.
+
+11 Tape-out base with spare cells
+=================================
+
+The slice tapes out with the 1 GHz grade's layout, which also serves the
+850 MHz bin. Once the base layers are made, a change to the function or to
+timing can only be made in the metal and via masks, with cells that are
+already on the die. Release 1.4 is release 1.3's function laid out again
+with islands of spare cells in every region that holds standard cells. It
+is a new layout, not an ECO: placement, clock tree and routing are run
+again. The one routed database is signed off twice, at 1 GHz with the
+grade's limits and constraints and at 850 MHz with the block's own, so that
+one die serves both bins.
+
+The RTL, bench, model and constraints are release 1.3's and are not
+changed. The outline (die 243.00 x 162.00 um, core 236.52 x 157.68 um), every
+pin of release 1.1's pin table, the SRAM row, the channels, the west column,
+the east control logic and the through-bus strips stay as in release 1.1.
+Every target of the grade and of release 1.1 holds at its own clock, and
+the ceiling of 55,200 placed instances without fill counts the spares.
+
+11.1 Islands
+------------
+
+Each island holds the same mix, given below. It covers what a small
+functional change needs (a gate or two of decode, a register with its
+synchronous reset, a two-way select, a compare bit) and what a metal-only
+timing fix needs (a strong buffer and a hold delay cell). Every spare is an
+RVT cell of the kit.
+
+======================= ============================= ========== ========================
+Function                Cell                          Per island Inputs tied
+======================= ============================= ========== ========================
+scan flop on ``clk``    ``SDFHx1_ASAP7_75t_R``        2          D low, SE to ``scan_en``
+NAND2                   ``NAND2x1_ASAP7_75t_R``       4          high, output low
+NOR2                    ``NOR2x1_ASAP7_75t_R``        2          low, output high
+inverter                ``INVx1_ASAP7_75t_R``         2          low
+AOI22                   ``AOI22x1_ASAP7_75t_R``       1          high, output low
+OAI22                   ``OAI22x1_ASAP7_75t_R``       1          low, output high
+XNOR2                   ``XNOR2x1_ASAP7_75t_R``       1          low
+buffer, drive x4        ``BUFx4_ASAP7_75t_R``         1          low
+hold delay cell         ``HB1xp67_ASAP7_75t_R``       1          low
+tie high and tie low    ``TIEHIx1``, ``TIELOx1``      1 each
+======================= ============================= ========== ========================
+
+An island is 17 instances in three rows of cells, about 2.8 x 0.8 um. The
+two islands nearest the ring node's registers (by the mean distance to
+them) hold two more scan flops on ``ring_clk``, since a new control bit
+would be a ring register. Spares are named ``spare_<island>_<function>_<n>``,
+where the island is ``s00`` to ``s15`` below the SRAM row (row by row from
+the south-west), ``c<k><j>`` in channel k from the west, and ``w00`` to
+``w02`` in the west column.
+
+11.2 Grid
+---------
+
+Distances are Manhattan, as a change is routed. The rule of section 11.5
+asks for a spare of each function within 40 um of every cell. The grid
+leaves 7 um of that to the island's own extent and its sites, so each
+region gets the fewest islands, in a grid of equal cells, for which no
+point of the region, edges included, lies more than 33 um from an island
+centre. For a region of width w and height h with c columns and r rows of
+islands, the farthest point lies w/2c + h/2r from its centre. The regions
+are found from the rows by query (``flow/spare_grid.tcl``), and the grid
+that results is given below.
+
+================ =============== ======= ============== ================
+Region           Size (um)       Grid    Farthest point Islands
+================ =============== ======= ============== ================
+below the row    236.52 x 71.55  8 x 2   32.7 um        ``s00``-``s15``
+each channel     14.96 x 86.13   1 x 2   29.0 um        ``c<k>0``, ``c<k>1``
+west column      24.73 x 86.13   1 x 3   26.7 um        ``w00``-``w02``
+================ =============== ======= ============== ================
+
+This gives 27 islands, 463 instances and 58 spare flops (54 on ``clk``).
+Each island is placed on the free sites of its region's rows nearest its
+grid point, as one block. In run R21 every island stood within 0.1 um of
+its grid point, and the farthest functional cell lay 33.7 um from a spare
+of its least common function (NOR2).
+
+11.3 Connection
+---------------
+
+Every input of a spare gate goes to its island's tie cell, so that no spare
+output toggles, and every output is left open. A spare flop's D goes to tie
+low, its clock to the ungated root of its clock, and its scan enable to
+``scan_en``. The stitch places the island's two flops next to each other on
+the chain that location gives the first, so an island adds at most two
+scan links between gated and ungated branches.
+
+Spares are placed after global placement and before the stitch and
+detailed placement (``flow/spares.tcl``). The channels' partial blockages
+are removed first, as detailed placement removes them, because the
+legalizer treats every blockage as closed and would push the channel
+islands below the row (the review's finding S1). The spares are then
+fixed. Spare gates and tie cells are also set untouchable, so that repair,
+sizing, buffer removal and detailed placement leave them as they are. Spare
+flops are not, because the tree builder must connect their clocks.
+
+11.4 Cost
+---------
+
+The spares take 463 instances and 57 um2, 0.9% of the placed instances.
+The count is gated as for the grade (the review's finding S3). Every
+placement and the clock tree stage report the count by class, with the
+spares as a class of their own, and project the final count with release
+1.3's growth from that stage to its final layout (run R19: 4,633 from
+placement, 1,852 from the tree). A projection above 55,200 stops the build
+before the next stage. The counts of run R21 are given below.
+
+==================================== ========= ========== ===========
+Class                                Placement Clock tree Final
+==================================== ========= ========== ===========
+Logic                                20,364    20,307     20,307
+Flops                                10,714    10,714     10,714
+Timing repair cells                  4,241     5,331      5,516
+Inverters at flop outputs            5,968     5,968      5,966
+Hold buffers                         0         1,376      3,544
+Other inverters                      2,567     2,545      2,548
+Port buffers                         2,463     2,463      2,463
+Tap cells                            1,465     1,465      1,465
+Clock tree buffers and gates         346       1,149      1,149
+Spare cells                          463       463        463
+SRAMs                                8         8          8
+Total placed                         48,599    51,789     54,143
+Projected final count                53,232    53,641
+==================================== ========= ========== ===========
+
+Of the hold buffers, 26 lie on scan links into or out of a spare flop. The
+final count lies 1,057 below the ceiling. The projection from the tree
+fell 502 short, because hold repair after routing added more than in
+release 1.3.
+
+11.5 Capacity for a metal-only change
+-------------------------------------
+
+A metal-only change can use only the spares within reach of the logic that
+it changes. Every proposed change is judged against the table below before
+it is accepted, and a change larger than the capacity near the logic that it
+changes needs a base-layer change. The table gives, for each unit, the
+spares of each kind within 40 um of any of its placed cells in the final
+layout (run R21, ``make spares_check``).
+
+============= ===== ===== ===== ===== ==== ===== ===== ===== ==== ==== =====
+Unit          Cells Flops NAND2 NOR2  Inv  AOI22 OAI22 XNOR2 Buf  Hold Ring
+============= ===== ===== ===== ===== ==== ===== ===== ===== ==== ==== =====
+u_bitmap      4,288 28    56    28    28   14    14    14    14   14   0
+g_bank[*]     2,384 45    91    44    44   22    23    23    22   22   2
+u_queue       1,327 18    39    18    18   10    10    10    10   10   3
+g_notice[*]   1,144 44    88    44    46   23    22    22    22   23   4
+u_xbar_north  595   24    48    24    24   12    12    12    12   12   0
+u_xbar_south  595   43    84    42    42   22    21    21    21   21   4
+u_status_cdc  199   6     12    6     6    3     3     3     3    3    4
+u_scanner     157   24    48    24    24   12    12    12    12   12   4
+u_select      145   10    20    10    10   5     5     5     5    5    0
+u_ring        86    6     12    6     6    3     3     3     3    3    4
+u_regs        74    6     12    6     6    3     3     3     3    3    4
+u_control_cdc 35    6     12    6     6    3     3     3     3    3    4
+u_ack         29    14    28    14    14   7     7     7     7    7    4
+============= ===== ===== ===== ===== ==== ===== ===== ===== ==== ==== =====
+
+ECO 1 (section 9) added 228 gates, most of them a 128-bit zero test of the
+mask select's output. Within 40 um of the mask select stand 65 spare gates
+and 10 spare flops, so that change could not be made in metal on this base
+and would need a base-layer change (the review's finding S5).
+
+11.6 Checks
+-----------
+
+The spare check (``scripts/check_spares.py``, ``make spares_check``) reads
+the placed and the final layout with the chain table. It reports the spares
+by function and island, the largest distance from any functional standard
+cell to the nearest placed spare of each function (to the spare cell, not
+the island's centre), the largest distance from the ring's registers to
+the nearest ``ring_clk`` spare flop, the scan links and the capacity
+table. It fails when a count differs from the plan, when a distance
+exceeds 40 um, when a channel island lies outside its channel's rows, when
+a spare input is not on a tie net of its island, when a spare gate output
+is loaded, when a spare flop is unclocked, off the ungated tree, off a
+chain, apart from its partner or has D off the tie-low net, or when a spare
+moved between the placed and the final layout. ``make spares_check_cases``
+shows it failing on a final layout without island ``s00`` and on one with
+a spare input left open. The floorplan check of CI holds every island
+within 3 um of its grid point, inside its region's rows, as one fixed
+block, and fails on the layout without ``s00`` too.
+
+The routed netlist is proved equal to release 1.3's RTL, the scan shift
+simulation runs through all 16 chains with the spare flops on them, and
+the four-state check runs on the RTL and the final netlist.
+``scripts/spare_timing.tcl`` reports the worst setup paths at SS and the
+hold of every scan link through a spare flop at FF, with each clock's
+constraints (``make spares_timing``).
+
+11.7 Sign-off
+-------------
+
+The base is built once, in ``build/conilon_dbt_spares`` with the grade's
+constraints and release 1.1's pin table, and its routed database is signed
+off by two configurations. Neither has a ``[frozen]`` table, and each
+carries the grade's nine faults, built against the base.
+
+=============================== ============================================ ============================
+Configuration                   Limits                                       Constraints
+=============================== ============================================ ============================
+``conilon_dbt_spares``          ``signoff/conilon_dbt_g1000.limits.toml``    ``constraints/g1000/``
+``conilon_dbt_spares_850``      ``signoff/conilon_dbt.limits.toml``          ``constraints/``
+=============================== ============================================ ============================
+
+``make signoff`` builds the base and its views, runs the project's checks
+with the rebuild of the earlier releases, and runs both configurations side
+by side at six threads each. The make targets of the base are listed below.
+
+======================== ==================================================================
+Target                   Runs
+======================== ==================================================================
+``spares_src``           design files of the base at 1 GHz and at 850 MHz
+``spares_place``         flow with the spare stage up to placement, with the count gate
+``spares_cts``           clock tree, with the count gate
+``spares_views``         final layout and views
+``spares_checks``        release flow's checks, instance ceiling, abstract and Liberty
+                         against release 1.1, spare check and its cases, spare timing
+``spares_picture``       picture of the routed base with the islands marked
+``rebuild_releases``     releases 1.1 to 1.3 rebuilt and compared with their runs
+``signoff``              sign-off of the base at both clocks
+``signoff_release_1_3``  sign-off of release 1.3
+======================== ==================================================================
+
+A metal-only change on this base may alter wires and vias on M1 to M7 only.
+The same cells stay in the same places, fill and taps included, and spares
+are connected where they stand. Its sign-off will hold the base layers with
+``[frozen]`` against this database, whose routed DEF and GDS the release
+run records by their sha256 (the review's finding S2).
