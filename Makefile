@@ -336,12 +336,13 @@ printf '%-20s %-4s %5d s\n' $(1) $$result $$(($$(date +%s) - start)) > $(CI_DIR)
 endef
 
 # Every result line in step order, then the count; fails if a step failed
+# or left no result. $(call ci_verdict,STEPS) names the number of steps.
 define ci_verdict
 cat $(CI_DIR)/*.result; \
-passed=$$(grep -c ' pass ' $(CI_DIR)/*.result | awk -F: '{sum += $$NF} END {print sum}'); \
-failed=$$(grep -c ' FAIL ' $(CI_DIR)/*.result | awk -F: '{sum += $$NF} END {print sum}'); \
+passed=$$(cat $(CI_DIR)/*.result | awk '$$2 == "pass"' | wc -l); \
+failed=$$(cat $(CI_DIR)/*.result | awk '$$2 != "pass"' | wc -l); \
 echo "$$passed passed, $$failed failed"; \
-test $$failed -eq 0
+test $$failed -eq 0 && test $$passed -eq $(1)
 endef
 
 # The RTL sign-off of the base, the longest step, runs beside the layout
@@ -361,7 +362,7 @@ ci:
 	$(call ci_step,6_g1000_rtl_proof,$(MAKE) g1000_rtl_proof OUT=$(OUT) THREADS=$(THREADS)) \
 	$(call ci_step,7_eco1_bench_cases,$(MAKE) eco1_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
 	wait; \
-	$(ci_verdict)
+	$(call ci_verdict,7)
 
 # Release 1.1's and ECO 1's steps, which CI ran until the grade took its time
 ci_releases: CI_DIR = $(OUT)/ci_releases
@@ -376,7 +377,7 @@ ci_releases:
 	  openroad -no_init -exit scripts/check_floorplan.tcl) \
 	$(call ci_step,6_eco1_signoff,$(MAKE) eco1_src OUT=$(OUT) THREADS=$(THREADS) && \
 	  $(ECO_SIGNOFF) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/eco1_signoff) \
-	$(ci_verdict)
+	$(call ci_verdict,6)
 
 # ----------------------------------------------------------------------------
 # Project checks of the final layout
