@@ -453,3 +453,28 @@ crossings between ``clk`` and ``ring_clk``                         1.000 ns  1.0
 ======================================================= ========== ========= =========
 
 A crossing is bounded by a maximum delay and has no hold check.
+
+12 Tape-out base
+================
+
+The tape-out base (release 1.4) is release 1.3's function laid out again
+with spare cells. Its ports, registers and every outcome at the ports are
+those of release 1.3, cycle for cycle. One die serves both bins: at 850 MHz
+the clocks and budgets of section 6 apply, and at 1 GHz those of section
+11.
+
+The spare flops are scan flops on the chains and change only the chains'
+lengths. Each island's two flops follow each other, and a new pattern set
+is needed for the base. The lengths are given below (run R21, chain file
+``build/conilon_dbt_spares/6_scan_chains.tsv``).
+
+=========== ============ ============= ===================
+Chains      Clock        Flops a chain Spare flops on them
+=========== ============ ============= ===================
+0 to 14     ``clk``      704 or 705    54
+15          ``ring_clk`` 208           4
+=========== ============ ============= ===================
+
+In ``func`` a spare flop loads 0 at every edge of its clock, since its D is
+tied low, and its output reaches only the next flop's scan input. In
+``shift`` it passes the chain's data like any other flop.
