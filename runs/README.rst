@@ -45,6 +45,7 @@ R17   grade, slack     31db979     +46.2    0       +9.6  0        0     19,172 
 R18   grade, slack     d49f722     +101.2   0       +9.8  0        0     19,271    ``r18_g1000_release_pins.rst``
 R19   grade, record    d49f722     +101.2   0       +9.8  --       0     19,271    ``r19_g1000_record.rst``
 R20   release 1.3      871b9e9     +101.2   0       +9.8  --       0     19,271    ``r20_g1000_release.rst``
+R21   base, final      e854a09     +26.9    0       +9.1  0        0     19,280    ``r21_spares_first_build.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -72,3 +73,9 @@ From R17 on, the runs are of the 1 GHz grade, timed with ``clk`` at
 R18's slacks are those of ``signoff run --only slack`` and other timing
 checks on their views, and their overflow is that of global routing after
 its extra iterations.
+
+From R21 on, the runs are of the tape-out base (release 1.4), the grade's
+function with 27 spare islands, timed at 1 GHz with the grade's
+constraints unless a row names 850 MHz. R21 was built in the working tree,
+whose flow files equal those of commit e854a09, and its slacks are the
+final stage's own, which times the block as sign-off does.
