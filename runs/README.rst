@@ -46,6 +46,8 @@ R18   grade, slack     d49f722     +101.2   0       +9.8  0        0     19,271 
 R19   grade, record    d49f722     +101.2   0       +9.8  --       0     19,271    ``r19_g1000_record.rst``
 R20   release 1.3      871b9e9     +101.2   0       +9.8  --       0     19,271    ``r20_g1000_release.rst``
 R21   base, final      e854a09     +26.9    0       +9.1  0        0     19,280    ``r21_spares_first_build.rst``
+R22   base, record     e854a09     +30.4    0       +8.8  --       0     19,280    ``r22_spares_record.rst``
+R22   850 MHz, record  e854a09     +118.4   0       +8.8  --       0     19,280    ``r22_spares_record.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
