@@ -572,3 +572,118 @@ FF     -71.9 ps (``xbar_out_data[196]``)        +107.3 ps (``notice7_byte_enable
 
 The largest change of a pin's capacitance is -5.1 fF, at
 ``xbar_out_data[206]``.
+
+11 Tape-out base (release 1.4)
+==============================
+
+The tape-out base is the grade's function laid out again with 27 islands
+of spare cells (specification, section 11). One routed database serves the
+1 GHz bin and the 850 MHz bin. It was signed off at both clocks with the
+release bars from commit 6fc9f7d (run R23), and its figures come from the
+sign-off of run R22 (commit e854a09, figures recorded in 6fc9f7d), whose
+DEF R21 and R23 share byte for byte. Its views come from
+``build/conilon_dbt_spares/11_final.odb``, are written by ``make
+spares_views`` and are read back by ``make spares_checks`` as in section 2.
+
+11.1 For chip integration
+-------------------------
+
+The die, the pins, their layers and the supply stripes are those of
+release 1.1, so a top that placed release 1.1 or the grade places the base
+in the same position with the same grid. ``scripts/compare_views.py``
+found the base's abstract equal to release 1.1's in size (243 by 162 um),
+in its 2,465 signal pins with every shape exact and in its 44 supply
+shapes, and its Liberty views with the same pins and 4,932 arcs at every
+corner.
+
+At 850 MHz the block takes the budgets of section 6.2 and at 1 GHz those of
+section 10.2. The mode views (``11_final_func.sdc``, ``11_final_shift.sdc``)
+carry the grade's constraints. A top of the 850 MHz bin reads the same
+netlist, parasitics and Liberty views with release 1.1's constraints
+(``constraints/``), as the sign-off at 850 MHz does.
+
+The clock insertion delay of the base is given below (``check_clock`` on
+R21's views, whose DEF R22 rebuilt). It does not depend on the clock's
+period. Skew is among the 2,501 port registers of ``clk`` and the 88 of
+``ring_clk``.
+
+========== ========== ================== ============== ==============
+Corner     Clock      Insertion (ps)     Skew (ps)      Slew (ps)
+========== ========== ================== ============== ==============
+SS         clk        380.8              12.1           71.3
+FF         clk        214.8              8.4            59.0
+TT         clk        275.1              9.3            61.1
+SS         ring_clk   112.7              1.9            34.9
+FF         ring_clk   60.0               1.4            17.5
+TT         ring_clk   78.9               1.5            22.9
+========== ========== ================== ============== ==============
+
+The insertion delay of ``clk`` at SS is 37.3 ps longer than the grade's.
+Sign-off reads a port-register skew of 11.1 ps at SS and a slew of 33.0 ps
+at the registers' clock pins at TT in both configurations.
+
+The input hold figures, printed by ``scripts/hold_table.py`` from the
+base's Liberty views as in section 6.4, are given below.
+
+================================== ======== ======= ======= ======= ==============================
+Inputs                             Clock    SS (ps) TT (ps) FF (ps) Worst at SS
+================================== ======== ======= ======= ======= ==============================
+ring_in_*, ring_rst_n, scan_in[15] ring_clk 67.4    54.9    43.8    ``ring_in_data[2]``
+notice<b>_*                        clk      283.4   212.8   172.6   ``notice0_byte_enable[107]``
+wb_ready, ack_valid                clk      291.7   217.3   171.7   ``wb_ready``
+release_req, rst_n                 clk      274.8   207.5   166.8   ``release_req``
+xbar_in_*                          clk      274.9   211.0   171.4   ``xbar_in_data[555]``
+scan_in[0] to scan_in[14]          clk      270.0   205.5   164.8   ``scan_in[9]``
+scan_en                            none     none    none    none    no hold arc
+================================== ======== ======= ======= ======= ==============================
+
+The least amount by which an insertion delay above exceeds the figure of
+its clock and corner is 42.2 ps for ``clk`` (FF) and 16.2 ps for
+``ring_clk`` (FF). The rule of section 6.4 applies with these differences.
+
+11.2 Margins and power
+----------------------
+
+The worst slacks at sign-off in ``func`` are given below. The worst setup
+path at both clocks runs from ``wb_ready`` to ``u_queue.space``. Every path
+into or out of an SRAM is an estimate, as in section 6.3.
+
+=================== ============== ============== ================ =================
+Clock               Setup at SS    Hold at FF     Hold at SS       Workload power
+=================== ============== ============== ================ =================
+1 GHz               +30.4 ps       +8.8 ps        +17.4 ps         64.91 mW
+850 MHz             +118.4 ps      +8.8 ps        +17.4 ps         54.92 mW
+=================== ============== ============== ================ =================
+
+The power is that of the workload run at TT with ``skip_empty`` at 0, with
+the SRAMs counted at 3.6 mW at 1 GHz and 3 mW at 850 MHz. With
+``skip_empty`` at 1 it is 64.97 mW and 54.83 mW. The spares draw 0.068 mW
+at 1 GHz, the clock power of their flops, and their leakage is below
+0.1 uW (``runs/r22_spares_record.rst``). The static drop is 0.46% at 1 GHz
+and 0.39% at 850 MHz.
+
+11.3 Metal-only changes
+-----------------------
+
+A change after the base layers are made may alter wires and vias on M1 to
+M7 only. Every cell stays where it stands, fill and taps included, and the
+change is built from the spares near the logic that it changes. The
+spares' names, masters and positions are in the base's DEF, and ``make
+spares_check`` lists them by island with the capacity table of the
+specification, section 11.5, against which the change is judged before it
+is accepted. A change larger than the capacity near its logic needs a
+base-layer change. ECO 1 is an example.
+
+To use a spare, its inputs are cut from the island's tie net and wired to
+the new signals, and its output is wired to its loads. The tie cells stay
+and keep the inputs of the unused spares. A spare flop keeps its clock on
+the ungated tree, its scan enable and its place in the chain, so a new
+register with an enable takes its D from spare gates (an AOI22 or OAI22
+with an inverter) that select between the new value and its own output. The hold delay cell and the strong buffer serve timing fixes
+in metal. The chains keep their order, so the pattern set of the base
+still shifts.
+
+The sign-off of such a change holds the base layers with ``[frozen]``
+against the base's routed DEF, whose sha256 (5b2eca72...) and that of its
+GDS (63727b10...) the rebuild check of the releases compares (``make
+rebuild_releases``).
