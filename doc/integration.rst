@@ -578,10 +578,11 @@ The largest change of a pin's capacitance is -5.1 fF, at
 
 The tape-out base is the grade's function laid out again with 27 islands
 of spare cells (specification, section 11). One routed database serves the
-1 GHz bin and the 850 MHz bin. It was signed off at both clocks with the
-release bars from commit 6fc9f7d (run R23), and its figures come from the
-sign-off of run R22 (commit e854a09, figures recorded in 6fc9f7d), whose
-DEF R21 and R23 share byte for byte. Its views come from
+1 GHz bin and the 850 MHz bin. Its figures come from the sign-off of run
+R22 at both clocks (commit e854a09, figures recorded in 6fc9f7d), whose
+DEF R21 and R23 share byte for byte. The release run R23 had not ended
+when these notes were written, so the base is not yet signed off with the
+release bars. Its views come from
 ``build/conilon_dbt_spares/11_final.odb``, are written by ``make
 spares_views`` and are read back by ``make spares_checks`` as in section 2.
 

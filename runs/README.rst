@@ -48,6 +48,7 @@ R20   release 1.3      871b9e9     +101.2   0       +9.8  --       0     19,271 
 R21   base, final      e854a09     +26.9    0       +9.1  0        0     19,280    ``r21_spares_first_build.rst``
 R22   base, record     e854a09     +30.4    0       +8.8  --       0     19,280    ``r22_spares_record.rst``
 R22   850 MHz, record  e854a09     +118.4   0       +8.8  --       0     19,280    ``r22_spares_record.rst``
+R23   release, not end 6fc9f7d     +30.4    0       +8.8  --       0     --        ``r23_spares_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -81,3 +82,7 @@ function with 27 spare islands, timed at 1 GHz with the grade's
 constraints unless a row names 850 MHz. R21 was built in the working tree,
 whose flow files equal those of commit e854a09, and its slacks are the
 final stage's own, which times the block as sign-off does.
+R23 had passed slack, drc and every check before the audits in both
+configurations when the stop ended it. Its row repeats R22's slacks, which
+its identical DEF gives. Its own slack check passed, and its figures were
+not read, since the report that holds them is written at the end.

@@ -7,23 +7,33 @@ memory side as a masked partial writeback. The block `conilon_dbt` is
 implemented flat, as one level, on ASAP7 with the metal stack cut to M1 to
 M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 The 1 GHz grade (release 1.3) is the same function closed again with the
-core clock at 1 GHz, in the same outline and with the same pins.
+core clock at 1 GHz, in the same outline and with the same pins. The
+tape-out base (release 1.4) is the grade laid out again with 27 islands of
+spare cells for later metal-only changes, and its one routed database
+passes sign-off at 1 GHz and at 850 MHz.
 
-![Routed layout of the 1 GHz grade](doc/figures/routed_g1000.png)
+![Routed layout of the tape-out base with its spare islands marked](doc/figures/routed_spares.png)
 
-The picture shows the routed block of the 1 GHz grade (run R18, rebuilt
-byte for byte in R19): the SRAM row in mirrored pairs along the north edge
-with the mask-bank logic in the four channels, the logic below it, the
-supply grid from M3 to the M7 supply stripes, and the clock tree. Signal
-wiring is hidden. It was drawn by `make g1000_picture`
-(`scripts/layout_picture.tcl`) from the grade's final DEF. Release 1.2's
-picture (R13) is `doc/figures/routed_eco1.png` and release 1.1's (R11)
+The picture shows the routed tape-out base (run R21, rebuilt byte for byte
+in R22 and R23): the SRAM row in mirrored pairs along the north edge with
+the mask-bank logic in the four channels, the logic below it, the supply
+grid from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
+hidden, and each yellow X marks an island of 17 spare cells. It was drawn
+by `make spares_picture` (`scripts/layout_picture.tcl`) from the base's
+final DEF. The grade's picture (R18) is `doc/figures/routed_g1000.png`,
+release 1.2's (R13) `doc/figures/routed_eco1.png` and release 1.1's (R11)
 `doc/figures/routed.png`.
 
 ## Status
 
+Release 1.4 (tape-out base): recorded, not yet released. The recording run
+R22 ended in SIGNOFF PASS at 1 GHz and at 850 MHz, and every project check
+passed. The release run R23 had not ended when this work landed, so
+release 1.4 is not signed off with the release bars. See the section below.
+
 Release 1.3 (1 GHz grade): the block is signed off at 1 GHz. `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of commit 871b9e9, with the
+SIGNOFF_ARGS=--release` (release 1.3's sign-off at that commit, now `make
+signoff_release_1_3`) from a clean clone of commit 871b9e9, with the
 locked limits beside it (run R20), ended in SIGNOFF PASS for
 `signoff/conilon_dbt_g1000.toml` with the release bars: 30 checks passed, among
 them `lock`, `sdc` (the grade's constraints against the locked budgets),
@@ -61,8 +71,9 @@ It is a functional ECO on release 1.1's routed database (`eco/eco1/`):
 Setup at SS is +40.9 ps, against +144.6 ps in release 1.1, because the
 queue count now sums three events behind `wb_ready` (`runs/r15_eco1_record.rst`).
 
-`make signoff_release_1_2` signs off release 1.2, and `make
-signoff_release_1_1` release 1.1 alone.
+`make signoff_release_1_3` signs off release 1.3, `make
+signoff_release_1_2` release 1.2, and `make signoff_release_1_1` release
+1.1 alone.
 
 Release 1.1: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
 (release 1.1's sign-off at that commit, now `make signoff_release_1_1`)
@@ -99,6 +110,82 @@ bars. All three are proved equivalent to the RTL (`make mutant_proofs`,
 `tb/README.rst`) and to ECO 1's patched RTL (`make eco1_mutant_proofs`),
 so no test at the ports can catch them. The hold margin at the fast corner
 is small (+8.6 ps in release 1.1, +8.9 ps in release 1.2).
+
+## Release 1.4 (tape-out base)
+
+The slice tapes out with the 1 GHz grade's layout, which also serves the
+850 MHz bin, and after tape-out a change can only be made in the metal and
+via masks. Release 1.4 is release 1.3's function laid out again with 27
+islands of 17 spare cells (two scan flops, NAND2, NOR2, inverters, AOI22,
+OAI22, XNOR2, a strong buffer, a hold delay cell and two tie cells; two more
+`ring_clk` flops in the two islands by the ring node), 463 instances in
+all, on a grid derived from the rows so that every standard cell has a
+spare of each function within 40 um (specification, section 11). The RTL,
+bench, model, constraints, outline and pins are release 1.3's. The spare
+stage (`flow/spares.tcl`) follows global placement, and the rest of the
+flow is run again. The one routed database is signed off twice:
+`signoff/conilon_dbt_spares.toml` with the grade's limits and constraints
+at 1 GHz, and `signoff/conilon_dbt_spares_850.toml` with the block's own
+limits and release 1.1's constraints at 850 MHz.
+
+Release 1.4 is not yet signed off with the release bars. R23, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 6fc9f7d with the
+locked limits beside it, had passed 23 checks in each configuration with
+no failure, among them `lock`, `slack`, `power`, `ir`, `drc`, `bench` and
+`mutants`, and every project check of the target, including the rebuild of
+release 1.4's DEF and GDS, when this work landed. Its clock and constraint
+audits, goals, faults and record checks were still running, and the stop
+ended the run (`runs/r23_spares_release.rst`). The release run is to be
+repeated from a clean clone of commit 6fc9f7d or of any later commit, since
+later commits change documents only.
+
+R22 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+e854a09) ended in SIGNOFF PASS for both configurations with 29 checks
+passed each, and commit 6fc9f7d holds their recorded figures. Every project
+check of the target passed on the same build: the instance ceiling, the
+abstract and Liberty against release 1.1's, the layer, threshold, grid,
+clock and floorplan checks (the floorplan check holds the islands), scan
+shift through 16 chains with the spare flops on them, the four-state check,
+the equivalence of the routed netlist with the grade's RTL, the read-back
+of every view, the abstract trial, the spare check with its two fault
+cases, the mutant and RTL proofs, and the rebuild of releases 1.1 to 1.3
+byte for byte. The base's own routed DEF (sha256 5b2eca72) and GDS
+(63727b10) are in the rebuild check from then on (`make rebuild_releases`).
+
+The base's figures are given below beside release 1.3's (R19, R20). They
+come from R22 unless the row names another source. The spare figures come
+from `make spares_check` on R21's layout, whose DEF R22 rebuilt.
+
+| Target | Limit | Release 1.3 (R19), 1 GHz | Base (R22), 1 GHz | Base (R22), 850 MHz | Source |
+|---|---|---|---|---|---|
+| Setup at SS, func / shift | slack >= 0 | +101.2 / +787 ps | +30.4 / +776 ps | +118.4 / +952 ps | sign-off slack |
+| Hold at FF / SS, both modes | slack >= 0 | +9.8 / +22.4 ps | +8.8 / +17.4 ps | +8.8 / +17.4 ps | sign-off slack |
+| Port-register clock skew | 30 ps | 11.3 ps | 11.1 ps | 11.1 ps | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 33.7 ps | 33.0 ps | 33.0 ps | sign-off clocks |
+| Static IR drop per rail | at most 3% (SRAM at 3.6 / 3 mW) | 0.46% | 0.46% | 0.39% | sign-off ir |
+| Power in the workload run, `skip_empty` 0 / 1 | no limit | 64.83 / 64.89 mW | 64.91 / 64.97 mW | 54.92 / 54.83 mW | sign-off power (1: `--only power`) |
+| Spares' power | no limit | none | 0.068 mW (their flops' clock), leakage below 0.1 uW | 0.058 mW | `instance_breakdown.py` |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off routing and drc |
+| Die area and pins | release 1.1's | equal | equal in size and every pin shape | the same layout | sign-off goals, `compare_views.py` |
+| Placed instances without fill | 55,200 | 53,698 | 54,143 (463 spares) | the same layout | `instance_breakdown.py` |
+| SLVT share of instances | at most 25% | 9.3% | 8.1% (9.7% LVT) | the same layout | `check_vt_share` |
+| Shapes and vias above M7 | none | none | none | the same layout | `check_layers` |
+| Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | 15.5% / 13.1% | the same layout | `check_grid_share` |
+| Spare of each function near every cell | 40 um | none | 33.7 um (NOR2), ring flop 27.9 um | the same layout | spare check |
+| Scan chains and shift | 16 chains, every flop | 16, all shift | 16, all shift, 58 spare flops on them | the same layout | scan shift simulation |
+| Drain, latency, intake | 2,060 cycles, 8 cycles, 4.0 | 2,053, 6, 4.0 | 2,053, 6, 4.0 | 2,053, 6, 4.0 | testbench workload |
+| Race check | one cycle | one cycle | one cycle | one cycle | specification 3.5, testbench |
+| Faults | caught | 9 of 9 | 9 of 9 | 9 of 9 | sign-off faults |
+
+The grade's worst setup path, from `wb_ready` to `u_queue.space`, lost
+70.8 ps against release 1.3 because placement and repair ran again around
+the fixed islands, and still meets with +30.4 ps. The spares cost 463
+instances, of the 1,502 that release 1.3 left below the ceiling, and 26
+hold buffers on their scan links. The capacity of the base for a
+metal-only change, the spares of each kind within 40 um of each unit, is
+tabled in the specification, section 11.5: ECO 1's 228 gates would not fit
+near the mask select. The run records are `runs/r21_spares_first_build.rst`,
+`runs/r22_spares_record.rst` and `runs/r23_spares_release.rst`.
 
 ## Targets and results
 
@@ -225,6 +312,8 @@ byte for byte) is given below beside release 1.2's.
 - `eco/eco1/README.rst`: ECO 1's patches, stages and size
 - `grade/g1000/`: the 1 GHz grade's RTL patch, its make include, watch
   list and fault (specification, section 10)
+- `spares/spares.mk`: the tape-out base's build, count gate and checks
+  (specification, section 11)
 - `tb/README.rst`: the testbench, its runs, mutants and ECO 1's runs
 - `runs/`: run table and run records
 - `model/murphi/README.rst`: the Murphi models (`make model`, outside CI)
@@ -256,10 +345,17 @@ signed off.
     make g1000_checks      # the project's checks on the grade, its abstract and Liberty against release 1.1's
     make g1000_rtl_proof   # the grade's RTL proved equal to release 1.2's (g1000_rtl_proof_case: on a fault)
     make g1000_picture     # picture of the grade's routed block
-    make rebuild_releases  # releases 1.1 and 1.2 rebuilt, routed DEFs compared with R11's and R13's
-    make signoff           # the 1 GHz grade: its views and checks, and
-                           # signoff run signoff/conilon_dbt_g1000.toml
+    make spares_src        # the tape-out base's design files at 1 GHz and 850 MHz
+    make spares_place      # the base to placement, with the spare stage and the count gate
+    make spares_views      # the base's routed layout and hand-off views
+    make spares_checks     # the project's checks on the base, the spare check and its cases, spare timing
+    make spares_picture    # picture of the base with its spare islands marked
+    make rebuild_releases  # releases 1.1 to 1.4 rebuilt, routed DEFs (and 1.4's GDS) compared
+    make signoff           # release 1.4, the tape-out base: its views and checks, and
+                           # signoff run signoff/conilon_dbt_spares.toml and
+                           # signoff/conilon_dbt_spares_850.toml side by side
                            # (SIGNOFF_ARGS=--record or --release passes options)
+    make signoff_release_1_3  # release 1.3, the 1 GHz grade, as it was signed off
     make signoff_release_1_2  # release 1.2: release 1.1, ECO 1, its views, checks and sign-off
     make signoff_release_1_1  # release 1.1 alone, as it was signed off
     make model             # Murphi models
@@ -275,7 +371,9 @@ to copies under the build folder. The checkout's `rtl/`, `tb/` and
 is a patch in `grade/g1000/` on a copy of ECO 1's patched RTL, and its bench
 and model are ECO 1's. The grade runs release 1.1's flow scripts with
 `FLOW_GRADE=g1000`, which selects its constraints (`constraints/g1000/`) and
-copies release 1.1's pins into its floorplan.
+copies release 1.1's pins into its floorplan. The tape-out base runs the
+grade's flow with `FLOW_SPARES=1`, which adds the spare stage after global
+placement, in `build/conilon_dbt_spares` (`spares/spares.mk`).
 
 ## Test
 
@@ -283,18 +381,18 @@ copies release 1.1's pins into its floorplan.
 
 runs the checks of every landing and prints `N passed, M failed`:
 
-1. `signoff run --only lock,design,bench,coverage,mutants` on the 1 GHz
-   grade's patched RTL;
-2. the grade's flow through scan stitch and detailed placement, with its
-   instance breakdown and watch list, and a layout check that fails on an
+1. `signoff run --only lock,design,bench,coverage,mutants` of the tape-out
+   base (the grade's patched RTL), which runs beside steps 2 to 7;
+2. the base's flow through the spare stage, scan stitch and detailed
+   placement, with its count gate, and a layout check that fails on an
    unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply, in both modes;
-3. the equivalence of the grade's placed netlist with its RTL;
-4. `signoff run --early` of the grade on its placed DEF, which judges the
+3. the equivalence of the base's placed netlist with its RTL;
+4. `signoff run --early` of the base on its placed DEF, which judges the
    constraints and the tap rule;
-5. the floorplan check of the grade (utilization, outline, keep-outs,
+5. the floorplan check of the base (utilization, outline, keep-outs,
    channel rows, pin sides and order, macro orientation, chains, routing
-   layers);
+   layers, and the spare islands on their grid in their regions' rows);
 6. `make g1000_rtl_proof`: the grade's RTL against release 1.2's;
 7. `make eco1_bench_cases`: four RTL faults, each of which one check of
    ECO 1's patched bench must fail on (`tb/README.rst`, section 6.3).
@@ -303,7 +401,10 @@ Release 1.1's and ECO 1's former steps (release 1.1's RTL sign-off, layout,
 equivalence, early sign-off and floorplan check, and ECO 1's `lock`,
 `design` and `bench`) run in `make ci_releases`, outside CI, and in their
 own `make signoff_release_1_1` and `make signoff_release_1_2`.
-A run of `.ci/run` on a clean clone of commit 298fa60, with an empty HOME
-on an otherwise idle machine, passed 7 of 7 steps in 23 minutes, 17 of
-them in step 1 (the grade's bench, coverage and mutants). Later commits
-change documents only.
+A run of `.ci/run` on a clean clone of commit 59e8856, with an empty HOME,
+passed 7 of 7 steps in 16 minutes 40 seconds, beside release 1.4's
+release run (R23), which kept four to eight cores busy. Step 1, the base's
+bench, coverage and mutants, took 998 s of that, and steps 2 to 7 ran
+beside it in 573 s. On an idle machine the run can only be shorter. Before
+the split, on commit 298fa60, CI took 23 minutes on an idle machine. Later
+commits change documents and run records only.
