@@ -150,7 +150,8 @@ the equivalence of the routed netlist with the grade's RTL, the read-back
 of every view, the abstract trial, the spare check with its two fault
 cases, the mutant and RTL proofs, and the rebuild of releases 1.1 to 1.3
 byte for byte. The base's own routed DEF (sha256 5b2eca72) and GDS
-(63727b10) are in the rebuild check from then on (`make rebuild_releases`).
+(63727b10) are in the rebuild check from commit a71fd67 on (`make
+rebuild_releases`), and R23 found both identical.
 
 The base's figures are given below beside release 1.3's (R19, R20). They
 come from R22 unless the row names another source. The spare figures come
