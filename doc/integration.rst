@@ -580,10 +580,9 @@ The tape-out base is the grade's function laid out again with 27 islands
 of spare cells (specification, section 11). One routed database serves the
 1 GHz bin and the 850 MHz bin. Its figures come from the sign-off of run
 R22 at both clocks (commit e854a09, figures recorded in 6fc9f7d), whose
-DEF R21 and R23 share byte for byte. The release run R23 had not ended
-when these notes were written, so the base is not yet signed off with the
-release bars. Its views come from
-``build/conilon_dbt_spares/11_final.odb``, are written by ``make
+DEF R21, R23 and R24 share byte for byte. It was signed off with the
+release bars at both clocks from commit 8edd2a9 (run R24). Its views come
+from ``build/conilon_dbt_spares/11_final.odb``, are written by ``make
 spares_views`` and are read back by ``make spares_checks`` as in section 2.
 
 11.1 For chip integration

@@ -49,6 +49,8 @@ R21   base, final      e854a09     +26.9    0       +9.1  0        0     19,280 
 R22   base, record     e854a09     +30.4    0       +8.8  --       0     19,280    ``r22_spares_record.rst``
 R22   850 MHz, record  e854a09     +118.4   0       +8.8  --       0     19,280    ``r22_spares_record.rst``
 R23   release, not end 6fc9f7d     +30.4    0       +8.8  --       0     --        ``r23_spares_release.rst``
+R24   release 1.4      8edd2a9     +30.4    0       +8.8  --       0     19,280    ``r24_spares_release.rst``
+R24   850 MHz, release 8edd2a9     +118.4   0       +8.8  --       0     19,280    ``r24_spares_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -86,3 +88,6 @@ R23 had passed slack, drc and every check before the audits in both
 configurations when the stop ended it. Its row repeats R22's slacks, which
 its identical DEF gives. Its own slack check passed, and its figures were
 not read, since the report that holds them is written at the end.
+R24 repeated the release run to its end and signed release 1.4 off with
+the release bars at both clocks. Its slacks are those of its own figures
+lines, equal to R22's.

@@ -15,7 +15,7 @@ passes sign-off at 1 GHz and at 850 MHz.
 ![Routed layout of the tape-out base with its spare islands marked](doc/figures/routed_spares.png)
 
 The picture shows the routed tape-out base (run R21, rebuilt byte for byte
-in R22 and R23): the SRAM row in mirrored pairs along the north edge with
+in R22, R23 and R24): the SRAM row in mirrored pairs along the north edge with
 the mask-bank logic in the four channels, the logic below it, the supply
 grid from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
 hidden, and each yellow X marks an island of 17 spare cells. It was drawn
@@ -26,10 +26,16 @@ release 1.2's (R13) `doc/figures/routed_eco1.png` and release 1.1's (R11)
 
 ## Status
 
-Release 1.4 (tape-out base): recorded, not yet released. The recording run
-R22 ended in SIGNOFF PASS at 1 GHz and at 850 MHz, and every project check
-passed. The release run R23 had not ended when this work landed, so
-release 1.4 is not signed off with the release bars. See the section below.
+Release 1.4 (tape-out base): the block is signed off at 1 GHz and at
+850 MHz from one routed database. `make signoff SIGNOFF_ARGS=--release`
+from a clean clone of commit 8edd2a9, with the locked limits beside it
+(run R24), ended in SIGNOFF PASS for `signoff/conilon_dbt_spares.toml`
+(grade limits, 1 GHz) and for `signoff/conilon_dbt_spares_850.toml` (block
+limits, 850 MHz) with the release bars: 30 checks passed in each, among
+them `lock`, `sdc`, `goals`, `faults` (9 of 9 caught) and `record` (the
+figures that run R22 recorded), with nothing pending, and every project
+check of the target passed, including the rebuild of release 1.4's DEF and
+GDS. See the section below.
 
 Release 1.3 (1 GHz grade): the block is signed off at 1 GHz. `make signoff
 SIGNOFF_ARGS=--release` (release 1.3's sign-off at that commit, now `make
@@ -128,16 +134,16 @@ flow is run again. The one routed database is signed off twice:
 at 1 GHz, and `signoff/conilon_dbt_spares_850.toml` with the block's own
 limits and release 1.1's constraints at 850 MHz.
 
-Release 1.4 is not yet signed off with the release bars. R23, `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of commit 6fc9f7d with the
-locked limits beside it, had passed 23 checks in each configuration with
-no failure, among them `lock`, `slack`, `power`, `ir`, `drc`, `bench` and
-`mutants`, and every project check of the target, including the rebuild of
-release 1.4's DEF and GDS, when this work landed. Its clock and constraint
-audits, goals, faults and record checks were still running, and the stop
-ended the run (`runs/r23_spares_release.rst`). The release run is to be
-repeated from a clean clone of commit 6fc9f7d or of any later commit, since
-later commits change documents only.
+Release 1.4 is signed off with the release bars at both clocks. R24,
+`make signoff SIGNOFF_ARGS=--release` on 8 threads from a clean clone of
+commit 8edd2a9 with the locked limits beside it, ended in
+`SIGNOFF PASS conilon_dbt_spares: 30 passed` and `SIGNOFF PASS
+conilon_dbt_spares_850: 30 passed` (frozen, antenna, rebuilt and levels not
+applicable), and exited 0 after 176 minutes with every project check of
+the target passed (`runs/r24_spares_release.rst`). Commits after 6fc9f7d,
+which holds R22's recorded figures, change documents only. The first
+release run, R23 from commit 6fc9f7d, had passed 23 checks in each
+configuration when a stop ended it (`runs/r23_spares_release.rst`).
 
 R22 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
 e854a09) ended in SIGNOFF PASS for both configurations with 29 checks
@@ -151,7 +157,7 @@ of every view, the abstract trial, the spare check with its two fault
 cases, the mutant and RTL proofs, and the rebuild of releases 1.1 to 1.3
 byte for byte. The base's own routed DEF (sha256 5b2eca72) and GDS
 (63727b10) are in the rebuild check from commit a71fd67 on (`make
-rebuild_releases`), and R23 found both identical.
+rebuild_releases`), and R23 and R24 found both identical.
 
 The base's figures are given below beside release 1.3's (R19, R20). They
 come from R22 unless the row names another source. The spare figures come
