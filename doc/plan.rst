@@ -972,15 +972,19 @@ the placed and the final layout with the chain table. It reports the spares
 by function and island, the largest distance from any functional standard
 cell to the nearest placed spare of each function (to the spare cell, not
 the island's centre), the largest distance from the ring's registers to
-the nearest ``ring_clk`` spare flop, the scan links and the capacity
-table. It fails when a count differs from the plan, when a distance
+the nearest ``ring_clk`` spare flop, the islands ranked by the mean
+distance from the ring's registers to their centres, the scan links and the
+capacity table. It fails when a count differs from the plan, when a distance
 exceeds 40 um, when a channel island lies outside its channel's rows, when
 a spare input is not on a tie net of its island, when a spare gate output
 is loaded, when a spare flop is unclocked, off the ungated tree, off a
-chain, apart from its partner or has D off the tie-low net, or when a spare
-moved between the placed and the final layout. ``make spares_check_cases``
-shows it failing on a final layout without island ``s00`` and on one with
-a spare input left open. The floorplan check of CI holds every island
+chain, apart from its partner or has D off the tie-low net, when a ring
+flop stands by an island other than the two nearest the ring's registers
+(each flop counts to the island whose centre is nearest it), or when a
+spare moved between the placed and the final layout. ``make
+spares_check_cases`` shows it failing on a final layout without island
+``s00``, on one with a spare input left open and on one with island
+``s07``'s ring flops moved onto island ``w02``'s flops. The floorplan check of CI holds every island
 within 3 um of its grid point, inside its region's rows, as one fixed
 block, and fails on the layout without ``s00`` too.
 

@@ -557,6 +557,48 @@ def spares_of(layout, faults, label):
     return spares
 
 
+def ring_islands(layout, spares, ring_points, wanted, faults):
+    """The ring flops must stand by the islands nearest the ring's registers on
+    average (Manhattan distance from each register to an island's centre, the
+    centre of the box of its cells other than ring flops), as the spare stage
+    chose them. Each ring flop stands by the island whose centre is nearest it."""
+    boxes = {}
+    for name, (island, function, _) in spares.items():
+        if function == "ringflop" or not layout.placed(name):
+            continue
+        x0, y0, x1, y1 = layout.outline(name)
+        box = boxes.get(island, (x0, y0, x1, y1))
+        boxes[island] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+    centres = {island: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for island, box in boxes.items()}
+    if not ring_points or not centres:
+        faults.add("ring flops not by the nearest islands", "no ring registers or no island centres to rank")
+        return []
+    mean = {island: sum(abs(x - cx) + abs(y - cy) for x, y, _ in ring_points) / len(ring_points)
+            for island, (cx, cy) in centres.items()}
+    ranked = sorted(mean, key=lambda island: (mean[island], island))
+    nearest = ranked[:wanted]
+    standing = collections.defaultdict(list)
+    for name, (_, function, _) in sorted(spares.items()):
+        if function != "ringflop" or not layout.placed(name):
+            continue
+        x, y = layout.centre(name)
+        island = min(centres, key=lambda item: (abs(x - centres[item][0]) + abs(y - centres[item][1]), item))
+        standing[island].append(name)
+        if island not in nearest:
+            faults.add("ring flops not by the nearest islands",
+                       f"{name} stands by island {island}, ranked {ranked.index(island) + 1} by mean distance "
+                       f"from the ring registers; the {wanted} nearest are {', '.join(nearest)}")
+    for island in nearest:
+        if not standing[island]:
+            faults.add("ring flops not by the nearest islands",
+                       f"island {island}, ranked {ranked.index(island) + 1}, has no ring flop beside it")
+    rows = [[rank, island, f"{mean[island]:.1f}", len(standing[island])]
+            for rank, island in enumerate(ranked[:wanted + 3], 1)]
+    return [f"Islands by mean distance from the {len(ring_points)} ring registers to their centres "
+            f"(the {wanted} nearest must hold the ring flops), nearest first:\n",
+            table(["Rank", "Island", "Mean (um)", "Ring flops by it"], rows)]
+
+
 def check_counts(spares, faults, label, ring_islands):
     found = collections.defaultdict(lambda: collections.defaultdict(list))
     for name, (island, function, index) in spares.items():
@@ -867,6 +909,7 @@ def body(args, lefs, faults):
             faults.add("ring flop too far", f"{plain(register)} is {microns(distance)} um from {spare}")
     out.append(table(["Ring flop", "Registers", "Farthest (um)", "Farthest register", "Verdict"], rows)
                if rows else "No ring flops placed.\n")
+    out.extend(ring_islands(final, final_spares, ring_points, args.ring_islands, faults))
 
     # Spares within reach of each unit
     units = collections.defaultdict(list)

@@ -109,13 +109,46 @@ def float_input(source, target, instance, pin):
     raise ValueError(f"{source}: {instance} {pin} is on no net")
 
 
+def move_ring_flops(source, target, island):
+    """Copy of a DEF with the ring flops of the first island that holds them
+    moved onto the places of another island's two flops."""
+    lines = open(source).read().split("\n")
+    marks = sections(lines, source)
+    statement = re.compile(r"^(\s*-\s+spare_([a-z]\d\d)_(ringflop|flop)_(\d+)\s+\S+\s+\+\s*(?:FIXED|FIRM|PLACED)\s+)"
+                           r"\(\s*(-?\d+)\s+(-?\d+)\s*\)(.*)$")
+    ring, places = {}, {}
+    for at in range(marks["COMPONENTS"] + 1, marks["END COMPONENTS"]):
+        match = statement.match(lines[at])
+        if not match:
+            continue
+        owner, function, index = match.group(2), match.group(3), int(match.group(4))
+        if function == "ringflop":
+            ring.setdefault(owner, []).append((at, index, match))
+        elif owner == island:
+            places[index] = (match.group(5), match.group(6))
+    if not ring:
+        raise ValueError(f"{source}: no ring flops")
+    if sorted(places) != [0, 1]:
+        raise ValueError(f"{source}: island {island} has not two placed flops")
+    moved = min(ring)
+    if moved == island:
+        raise ValueError(f"{source}: island {island} already holds ring flops")
+    for at, index, match in ring[moved]:
+        x, y = places[index % 2]
+        lines[at] = f"{match.group(1)}( {x} {y} ){match.group(7)}"
+    open(target, "w").write("\n".join(lines))
+    return f"{target}: {len(ring[moved])} ring flops of island {moved} moved onto the flops of island {island}"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes copies of a DEF with a spare island missing and "
-                                                 "with a spare input left floating.")
+    parser = argparse.ArgumentParser(description="Writes copies of a DEF with a spare island missing, "
+                                                 "with a spare input left floating and with ring flops "
+                                                 "moved away from the ring.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--island", default="s00", help="island to remove")
     parser.add_argument("--input", default="spare_s00_nand2_0 A", help="spare instance and input pin to float")
+    parser.add_argument("--ring-to", default="w02", help="island onto whose flops the first ring flops move")
     args = parser.parse_args()
 
     instance, _, pin = args.input.partition(" ")
@@ -123,6 +156,7 @@ def main():
     try:
         print(drop_island(args.def_file, os.path.join(args.out, "missing_island.def"), args.island))
         print(float_input(args.def_file, os.path.join(args.out, "floating_input.def"), instance, pin.strip()))
+        print(move_ring_flops(args.def_file, os.path.join(args.out, "far_ring_flops.def"), args.ring_to))
     except (OSError, ValueError) as error:
         print(f"make_spare_faults: {error}")
         return 1

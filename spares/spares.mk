@@ -147,14 +147,16 @@ status=0; $(SPARE_CHECK) --final $(SPARE_FAULTS)/$(1).def --report $(SPARE_FAULT
 test $$status -eq 1 && grep "^FAIL $(2): " $(SPARE_FAULTS)/$(1).txt
 endef
 
-# A final layout without island s00, and one with a spare input left open,
-# must fail the spare check, and the first the floorplan check too
+# A final layout without island s00, one with a spare input left open and
+# one with island s07's ring flops moved onto island w02's flops must fail
+# the spare check, and the first the floorplan check too
 spares_check_cases: spares_views
 	@mkdir -p $(SPARE_FAULTS)
 	python3 scripts/make_spare_faults.py --def $(SPARES_OUT)/11_final.def --out $(SPARE_FAULTS) \
-	  --island s00 --input "spare_s00_nand2_0 A"
+	  --island s00 --input "spare_s00_nand2_0 A" --ring-to w02
 	$(call spare_fault,missing_island,count differs from the plan)
 	$(call spare_fault,floating_input,input not on a tie net of its island)
+	$(call spare_fault,far_ring_flops,ring flops not by the nearest islands)
 	$(call expect_fail,START_DEF=$(SPARES_OUT)/4_scan_swap.def PLACED_DEF=$(SPARE_FAULTS)/missing_island.def \
 	  OUT=$(SPARES_OUT) FLOW_GRADE=g1000 FLOW_SPARES=1 openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(SPARE_FAULTS)/missing_island_floorplan.txt 2>&1)

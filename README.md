@@ -159,6 +159,15 @@ byte for byte. The base's own routed DEF (sha256 5b2eca72) and GDS
 (63727b10) are in the rebuild check from commit a71fd67 on (`make
 rebuild_releases`), and R23 and R24 found both identical.
 
+After R24, the spare check also ranks the islands by the mean distance
+from the ring's 204 registers to their centres and fails when a ring flop
+stands by an island other than the two nearest, which the spare stage
+chose. `make spares_check spares_check_cases` with the new check, run on
+R24's build, passed on the base (s15 at 14.1 um and s07 at 38.5 um hold
+the ring flops; the third, s14, lies at 43.6 um) and failed, as its case
+requires, on a copy with s07's ring flops moved onto island w02's flops.
+The release itself ran the check of commit 8edd2a9 without the ranking.
+
 The base's figures are given below beside release 1.3's (R19, R20). They
 come from R22 unless the row names another source. The spare figures come
 from `make spares_check` on R21's layout, whose DEF R22 rebuilt.
