@@ -421,6 +421,11 @@ A run of `.ci/run` on a clean clone of commit 59e8856, with an empty HOME,
 passed 7 of 7 steps in 16 minutes 40 seconds, beside release 1.4's
 release run (R23), which kept four to eight cores busy. Step 1, the base's
 bench, coverage and mutants, took 998 s of that, and steps 2 to 7 ran
-beside it in 573 s. On an idle machine the run can only be shorter. Before
-the split, on commit 298fa60, CI took 23 minutes on an idle machine. Later
-commits change documents and run records only.
+beside it in 573 s. On an otherwise idle machine, a run of `.ci/run` on a
+clean clone of commit 338ba10 (documents changed since 59e8856), with an
+empty HOME, passed 7 of 7 steps in 978 s (16 minutes 18 seconds). Step 1
+took 976 s, and steps 2 to 7 ran beside it. The layout steps reused the
+layout tool's results of earlier runs on this machine, which shortens
+steps 2 and 4 but not step 1, whose time is the run's. Before the split, on
+commit 298fa60, CI took 23 minutes on an idle machine. Later commits change
+documents, run records and the spare check, which CI does not run.
