@@ -424,8 +424,7 @@ bench, coverage and mutants, took 998 s of that, and steps 2 to 7 ran
 beside it in 573 s. On an otherwise idle machine, a run of `.ci/run` on a
 clean clone of commit 338ba10 (documents changed since 59e8856), with an
 empty HOME, passed 7 of 7 steps in 978 s (16 minutes 18 seconds). Step 1
-took 976 s, and steps 2 to 7 ran beside it. The layout steps reused the
-layout tool's results of earlier runs on this machine, which shortens
-steps 2 and 4 but not step 1, whose time is the run's. Before the split, on
+took 976 s, and steps 2 to 7 ran beside it (layout 90 s, early sign-off
+287 s), so step 1 sets the run's time. Before the split, on
 commit 298fa60, CI took 23 minutes on an idle machine. Later commits change
 documents, run records and the spare check, which CI does not run.
