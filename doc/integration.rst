@@ -239,8 +239,10 @@ ring_rst_n                  in         ring_clk  2.5 ns
 =========================== ========== ========= ======
 
 Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
-5 fF. In ``shift`` mode every port has 470 ps (inputs) and 530 ps
-(outputs) on a 10 ns clock.
+5 fF. In ``shift`` mode both clocks run at 10 ns, and the budgets are
+470 ps on the notices, 590 ps on ``wb_*`` and ``ack_valid``, 530 ps on the
+release ports, ``rst_n`` and the through bus, 2.0 ns on the scan ports and
+2.5 ns on the ring ports and ``ring_rst_n``.
 
 6.3 Margins
 -----------

@@ -131,9 +131,11 @@ The control register's limit field bounds the number of writebacks in the
 block's pipeline and queue plus the outstanding count. With a limit of
 zero there is no bound. A line is issued only while that number is below
 the limit, so with limit L at most L writebacks are accepted and
-unacknowledged at any time. A limit written in mid-release takes effect
-within the control transfer time of section 8.4, and a limit that is lower
-than the current number holds issue until enough acknowledgments arrive.
+unacknowledged at any time. With lines waiting to issue, ``wb_ready`` high
+and no acknowledgment, the number reaches the limit. A limit written in
+mid-release takes effect within the control transfer time of section 8.4,
+and a limit that is lower than the current number holds issue until enough
+acknowledgments arrive.
 
 5 Release
 =========
@@ -147,11 +149,19 @@ position in increasing order, writes back each dirty line and, once the
 scan has finished, every writeback has been accepted and the outstanding
 count is zero, pulses ``release_done`` for exactly one cycle. A release
 with no dirty line still pulses ``release_done``, and so does a release whose
-dirty lines are all dropped as empty (section 5.5): its done follows once
-the scan has finished and the lines issued last have left the pipeline,
-with no writeback.
+dirty lines are all dropped as empty (section 5.5), with no writeback.
 
-A request sampled while a release runs (from its edge 1 up to and including
+The scan finishes at the edge that issues the last dirty line, or at edge 2
+if there is none, and the status bit epoch toggles there. If the last line
+is written back, ``release_done`` is raised at the second edge after the
+edge that samples the last acknowledgment. With no dirty line, it is raised
+at the edge after the scan finishes (edge 3). Where the last lines are
+dropped, it is raised at the third edge after the scan finishes, or at the
+second edge after the last acknowledgment if that is later. If the last
+line was taken by a notice to the line at which the scan waits (section
+5.4), the third edge becomes the fourth.
+
+A request sampled while a release runs (after its edge 1 up to and including
 the edge that raises its ``release_done``) is held in a one-deep pending
 flag. Further requests while one is pending merge into it. The pending
 request starts the next release at the edge after the one that raised
@@ -159,14 +169,15 @@ request starts the next release at the edge after the one that raised
 cycles. The done of a release answers the request that started it and
 every request merged into it.
 
-========================================= ================================================
-Request                                   Done that answers it
-========================================= ================================================
-sampled with no release running           the release that it starts
-sampled during release A, none pending    the release that starts after A's done
-sampled during release A, one pending     the same release as the pending one
-sampled in the cycle that raises A's done the release that starts after A's done
-========================================= ================================================
+=========================================================== ======================================
+Request                                                     Done that answers it
+=========================================================== ======================================
+sampled with no release running                             the release that it starts
+sampled during release A, none pending                      the release that starts after A's done
+sampled during release A, one pending                       the same release as the pending one
+sampled in the cycle that raises A's done                   the release that starts after A's done
+sampled at edge 1 of a release that the pending flag starts that release
+=========================================================== ======================================
 
 5.2 Order and latency
 ---------------------
@@ -351,10 +362,16 @@ new error once it is 0.
 Status and both counters reach the ring as one snapshot that the core
 refreshes continuously. The node takes the snapshot at a frame's header and
 answers every word of the frame from it, so a 32-bit counter read across a
-16-bit carry returns either the old or the new value, never a mix. A read is
-at most one snapshot old, and a snapshot is at most 40 ``clk`` cycles plus
-10 ``ring_clk`` cycles old. Until the first snapshot after a ring reset,
-status and both counters read zero.
+16-bit carry returns either the old or the new value, never a mix. Each
+field may show its event up to two ``clk`` cycles after the edge that samples
+it, independently of the other fields. A read is at most one snapshot old,
+and a snapshot is at most 40 ``clk`` cycles plus 10 ``ring_clk`` cycles old.
+Until the first snapshot after a ring reset, status and both counters read
+zero. During a core reset, and until the first snapshot after it (within
+section 8.4's time of R, section 9.1), status and both counters read as in
+a snapshot taken before the reset, which may be older than that bound. It
+is the last snapshot taken before the reset or, if the reset cut that
+one's transfer, the one before it.
 
 8.4 Control transfer
 --------------------
@@ -365,6 +382,10 @@ which completes within 40 ``clk`` cycles plus 10 ``ring_clk`` cycles. After
 a core reset the core holds every issue until its first copy has arrived
 (status bit 3), so the limit in force is always the register's value. This
 needs ``ring_clk`` running and ``ring_rst_n`` released.
+
+``ring_clk`` may be stopped between frames outside a reset. The core keeps
+its copy of control, and a snapshot's age excludes the time for which
+``ring_clk`` stood.
 
 9 Resets
 ========
@@ -395,11 +416,12 @@ Minimum length: ``rst_n`` low for at least 4 ``clk`` edges and 4
 
 ``ring_rst_n`` is sampled on ``ring_clk``. Let Q be the first ring edge
 that samples it high. While it is low and at Q, ``ring_out_valid`` is low
-from the second edge that samples it low, and ring words are dropped. A
-frame whose header is sampled at Q + 1 is taken if ``ring_in_valid`` was low
-at Q. After a ring reset the node drops every word until it has sampled
-``ring_in_valid`` low once (an edge during the reset counts), so a frame cut
-by the reset is dropped whole. The control register returns to zero, which
+from the second edge that samples it low, and the words sampled from that
+second edge through Q are dropped. The word sampled at the first low edge
+still passes. A frame whose header is sampled at Q + 1 is taken if
+``ring_in_valid`` was low at Q. After a ring reset the node drops every word
+until it has sampled ``ring_in_valid`` low at Q or a later edge, so a run
+under way at Q is dropped whole. The control register returns to zero, which
 reaches the core within section 8.4's time. The core keeps running.
 
 Minimum length: ``ring_rst_n`` low for at least 3 ``ring_clk`` edges and 4
@@ -459,9 +481,9 @@ A crossing is bounded by a maximum delay and has no hold check.
 
 The tape-out base (release 1.4) is release 1.3's function laid out again
 with spare cells. Its ports, registers and every outcome at the ports are
-those of release 1.3, cycle for cycle. One die serves both bins: at 850 MHz
-the clocks and budgets of section 6 apply, and at 1 GHz those of section
-11.
+those of release 1.3, cycle for cycle. One die serves both bins. At 850 MHz
+the clocks of the design specification, section 2, and the budgets of the
+integration notes, section 6.2, apply, and at 1 GHz those of section 11.
 
 The spare flops are scan flops on the chains and change only the chains'
 lengths. Each island's two flops follow each other, and a new pattern set
