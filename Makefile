@@ -361,8 +361,9 @@ ci:
 	  OUT=$(SPARES_OUT) FLOW_GRADE=g1000 FLOW_SPARES=1 openroad -no_init -exit scripts/check_floorplan.tcl) \
 	$(call ci_step,6_g1000_rtl_proof,$(MAKE) g1000_rtl_proof OUT=$(OUT) THREADS=$(THREADS)) \
 	$(call ci_step,7_eco1_bench_cases,$(MAKE) eco1_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
+	$(call ci_step,8_spares_bench_cases,$(MAKE) spares_bench_cases OUT=$(OUT) THREADS=$(THREADS)) \
 	wait; \
-	$(call ci_verdict,7)
+	$(call ci_verdict,8)
 
 # Release 1.1's and ECO 1's steps, which CI ran until the grade took its time
 ci_releases: CI_DIR = $(OUT)/ci_releases

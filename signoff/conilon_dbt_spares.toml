@@ -12,7 +12,7 @@ patience = 3
 [vars]
 workload = "test=workload"
 
-# The grade's patched copy, the base's synthesis and layout
+# The base's synthesis and layout
 [files]
 synth = "build/conilon_dbt_spares/1_synth.v"
 def   = "build/conilon_dbt_spares/11_final.def"
@@ -110,7 +110,7 @@ load_ff = 5.0
 # ----------------------------------------------------------------------------
 
 # Release 1.1's faults, planted in the checkout's RTL and carried into the
-# grade's copy, which the base reads, by its rebuild
+# base's copy by its rebuild
 [[fault]]
 name  = "sram_or_write"
 patch = "tests/faults/sram_or_write.patch"
@@ -149,19 +149,31 @@ patch = "tests/faults/sync_one_flop.patch"
 build = "make spares_fault_floorplan THREADS=1"
 fails = "crossings"
 
-# ECO 1's hazards, planted in the grade's copy
+# ECO 1's hazards, planted in the base's copy
 [[fault]]
 name  = "drop_ignores_skip"
-build = "make spares_src && patch -p1 -s -d build/conilon_dbt_g1000/src < eco/eco1/faults/drop_ignores_skip.patch"
+build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < eco/eco1/faults/drop_ignores_skip.patch"
 fails = "bench"
 
 [[fault]]
 name  = "credit_one_decrement"
-build = "make spares_src && patch -p1 -s -d build/conilon_dbt_g1000/src < eco/eco1/faults/credit_one_decrement.patch"
+build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < eco/eco1/faults/credit_one_decrement.patch"
 fails = "bench"
 
 # The grade's own hazard: the queue's count selected by wb_ready
 [[fault]]
 name  = "accept_without_valid"
-build = "make spares_src && patch -p1 -s -d build/conilon_dbt_g1000/src < grade/g1000/faults/accept_without_valid.patch"
+build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < grade/g1000/faults/accept_without_valid.patch"
+fails = "bench"
+
+# The base's own hazards: an acknowledgment in the cycle of the only
+# writeback's acceptance, and a through-bus word loaded at a reset's start
+[[fault]]
+name  = "ack_before_accept"
+build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < spares/faults/ack_before_accept.patch"
+fails = "bench"
+
+[[fault]]
+name  = "xbar_load_in_reset"
+build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < spares/faults/xbar_load_in_reset.patch"
 fails = "bench"

@@ -1,5 +1,5 @@
 # ============================================================================
-# spares.mk : release 1.4, the tape-out base with spare cells
+# spares.mk : the tape-out base with spare cells
 # ============================================================================
 
 SPARES_OUT      ?= build/conilon_dbt_spares
@@ -10,12 +10,13 @@ SPARES_CEILING  := 55200
 .PHONY: spares_src spares_place spares_cts spares_views spares_checks spares_instances spares_compare_views \
         spares_flow_checks spares_check spares_check_cases spares_timing spares_picture spares_fault_floorplan
 
-# The tape-out base's routed DEF and GDS, which every rebuild must equal
-# (runs R21 to R23)
+# Release 1.4's routed DEF and GDS, which every rebuild must equal (runs R21
+# to R24). It is rebuilt without the mend in a folder of its own.
+SPARES_1_4_OUT         := build/conilon_dbt_spares_1_4
 RELEASE_1_4_DEF_SHA256 := 5b2eca72a38b5943ea9d09dd2e8e940984cbf8df7619be733d19e545dd33a52a
 RELEASE_1_4_GDS_SHA256 := 63727b10728b6cb21d60b302a82b1fd6c26759686f59992a4cf2ffe0c6f9dc4f
-REBUILD_PAIRS          += "release 1.4 DEF:$(SPARES_OUT)/11_final.def:$(RELEASE_1_4_DEF_SHA256)" \
-                          "release 1.4 GDS:$(SPARES_OUT)/11_final.gds:$(RELEASE_1_4_GDS_SHA256)"
+REBUILD_PAIRS          += "release 1.4 DEF:$(SPARES_1_4_OUT)/11_final.def:$(RELEASE_1_4_DEF_SHA256)" \
+                          "release 1.4 GDS:$(SPARES_1_4_OUT)/11_final.gds:$(RELEASE_1_4_GDS_SHA256)"
 
 # ----------------------------------------------------------------------------
 # Instance gate
@@ -46,9 +47,62 @@ endif
 # Design descriptions
 # ----------------------------------------------------------------------------
 
-# The base carries the grade's RTL. At 1 GHz it takes the grade's clocks and
-# constraints, at 850 MHz release 1.2's.
+# The base carries the grade's RTL with the mend of spares/rtl.patch, and
+# ECO 1's bench and model with the base's own patches, which add the mend's
+# tests to the runs directed and random. At 1 GHz it takes the grade's
+# clocks and constraints, at 850 MHz release 1.2's. Release 1.4 is rebuilt
+# without the mend (SPARES_MEND empty), in a folder of its own, from the
+# grade's copy as it was signed off.
+SPARES_DIR  := spares
+SPARES_SRC  := $(SPARES_OUT)/src
+SPARES_MEND ?= 1
+
+SPARES_RTL_FILES   := $(if $(SPARES_MEND),$(addprefix $(SPARES_SRC)/,$(RTL_FILES)),$(G1000_RTL_FILES))
+SPARES_BENCH_FILES := $(SPARES_SRC)/model/dbt_ref.sv $(SPARES_SRC)/tb/conilon_dbt_tb.sv
+
 spares_src: $(SPARES_OUT)/design.json $(SPARES_OUT)/design_850.json
+
+ifneq ($(SPARES_MEND),)
+
+$(SPARES_OUT)/stamps/rtl.sha256: $(G1000_RTL_FILES) $(SPARES_DIR)/rtl.patch FORCE
+	$(hash_inputs)
+
+$(SPARES_SRC)/rtl/patched: $(SPARES_OUT)/stamps/rtl.sha256
+	test -s $(SPARES_DIR)/rtl.patch
+	rm -rf $(SPARES_SRC)/rtl && mkdir -p $(SPARES_SRC)
+	cp -r $(G1000_SRC)/rtl $(SPARES_SRC)/
+	rm -f $(SPARES_SRC)/rtl/patched
+	patch -p1 -s -d $(SPARES_SRC) < $(SPARES_DIR)/rtl.patch
+	touch $@
+
+$(addprefix $(SPARES_SRC)/,$(RTL_FILES)): $(SPARES_SRC)/rtl/patched ;
+
+$(SPARES_OUT)/stamps/src.sha256: $(ECO_BENCH_FILES) $(SPARES_DIR)/model.patch $(SPARES_DIR)/bench.patch \
+                                 $(SPARES_DIR)/design_json.py FORCE
+	$(hash_inputs)
+
+$(SPARES_SRC)/bench/patched: $(SPARES_OUT)/stamps/src.sha256
+	test -s $(SPARES_DIR)/model.patch && test -s $(SPARES_DIR)/bench.patch
+	rm -rf $(SPARES_SRC)/model $(SPARES_SRC)/tb && mkdir -p $(SPARES_SRC)/bench
+	cp -r $(ECO_SRC)/model $(ECO_SRC)/tb $(SPARES_SRC)/
+	patch -p1 -s -d $(SPARES_SRC) < $(SPARES_DIR)/model.patch
+	patch -p1 -s -d $(SPARES_SRC) < $(SPARES_DIR)/bench.patch
+	touch $@
+
+$(SPARES_BENCH_FILES): $(SPARES_SRC)/bench/patched ;
+
+SPARES_JSON = python3 $(SPARES_DIR)/design_json.py --design $(G1000_OUT)/design.json --from $(G1000_SRC) \
+  --from $(ECO_SRC) --src $(SPARES_SRC)
+
+$(SPARES_OUT)/design.json: $(G1000_OUT)/design.json $(SPARES_SRC)/rtl/patched $(SPARES_SRC)/bench/patched
+	@mkdir -p $(@D)
+	$(SPARES_JSON) --out $@
+
+$(SPARES_OUT)/design_850.json: $(G1000_OUT)/design.json $(SPARES_SRC)/rtl/patched $(SPARES_SRC)/bench/patched
+	@mkdir -p $(@D)
+	$(SPARES_JSON) --clock clk=1.176 --sdc constraints/func.sdc --out $@
+
+else
 
 $(SPARES_OUT)/design.json: $(G1000_OUT)/design.json
 	@mkdir -p $(@D)
@@ -59,13 +113,15 @@ $(SPARES_OUT)/design_850.json: $(ECO_OUT)/design.json $(G1000_SRC)/rtl/patched $
 	python3 $(G1000_DIR)/design_json.py --design $(ECO_OUT)/design.json --eco-src $(ECO_SRC) \
 	  --src $(G1000_SRC) --sdc constraints/func.sdc --out $@
 
+endif
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
 # The grade's flow with the spare stage after global placement
 SPARES_MAKE = $(MAKE) OUT=$(SPARES_OUT) THREADS=$(THREADS) FLOW_GRADE=g1000 FLOW_SPARES=1 \
-  SYNTH_FILES="$(G1000_RTL_FILES)" G1000_RELEASE_OUT=$(G1000_RELEASE_OUT) PIN_TABLE=$(G1000_PIN_TABLE)
+  SYNTH_FILES="$(SPARES_RTL_FILES)" G1000_RELEASE_OUT=$(G1000_RELEASE_OUT) PIN_TABLE=$(G1000_PIN_TABLE)
 
 spares_place: spares_src $(G1000_PIN_TABLE)
 	+$(SPARES_MAKE) place $(SPARES_OUT)/reports/instance_projection_7_place.txt
@@ -91,7 +147,8 @@ spares_fault_floorplan: spares_src $(G1000_PIN_TABLE)
 # Project checks
 # ----------------------------------------------------------------------------
 
-spares_checks: spares_instances spares_compare_views spares_flow_checks spares_check spares_check_cases spares_timing
+spares_checks: spares_instances spares_compare_views spares_flow_checks spares_check spares_check_cases spares_timing \
+               spares_bench_cases
 
 spares_instances: spares_views
 	@mkdir -p $(SPARES_OUT)/reports
@@ -109,7 +166,7 @@ spares_compare_views: spares_views
 # The release flow's checks on the base, as for the grade
 spares_flow_checks: spares_views
 	+DESIGN_JSON=$(SPARES_OUT)/design.json $(SPARES_MAKE) -k layout_checks check_cases scan_shift xcheck equiv \
-	  check_views check_views_cases check_abstract check_abstract_cases XCHECK_FILES="$(G1000_RTL_FILES)" \
+	  check_views check_views_cases check_abstract check_abstract_cases XCHECK_FILES="$(SPARES_RTL_FILES)" \
 	  XCHECK_NETLIST=$(SPARES_OUT)/11_final.v EQUIV_DB=$(SPARES_OUT)/10_eco.odb
 
 # Worst setup paths at SS and hold at FF on the spare flops' scan links, with
@@ -161,3 +218,60 @@ spares_check_cases: spares_views
 	  OUT=$(SPARES_OUT) FLOW_GRADE=g1000 FLOW_SPARES=1 openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(SPARE_FAULTS)/missing_island_floorplan.txt 2>&1)
 	grep '^FAIL  spare islands  *island s00 is missing' $(SPARE_FAULTS)/missing_island_floorplan.txt
+
+# ----------------------------------------------------------------------------
+# Bench checks on the unmended RTL
+# ----------------------------------------------------------------------------
+
+# Each fault of spares/faults/ takes back one half of the mend in its own
+# copy of the base's RTL, and the test that holds its check runs on that
+# copy. The run must fail with the check's own failure line, and pass on the
+# base's RTL.
+SPARES_BENCH_DIR   := $(SPARES_OUT)/bench_cases
+SPARES_BENCH_CASES := ack_before_accept xbar_load_in_reset
+
+SPARES_BENCH_RUN_ack_before_accept  := +test=ack_accept +seed=21
+SPARES_BENCH_RUN_xbar_load_in_reset := +test=xbar_hold +seed=22
+
+# Failure lines, after the model's "CHECK FAILED at TIME: "
+SPARES_BENCH_LINE_ack_before_accept  := limit 0, held 1 edges by wb_ready, acknowledged at that edge: status reads 0001001d, expected 00000000 under mask 0fff0013
+SPARES_BENCH_LINE_xbar_load_in_reset := xbar_out_data changed after edge [0-9]+ while xbar_out_valid is low: it shows the word sampled at edge [0-9]+, not the one sampled at edge [0-9]+ that passed last
+
+# $(call spares_bench_copy,NAME): the base's RTL with the fault, which must
+# differ from it
+define spares_bench_copy
+rm -rf $(SPARES_BENCH_DIR)/$(1) && mkdir -p $(SPARES_BENCH_DIR)/$(1) && \
+cp -r $(SPARES_SRC)/rtl $(SPARES_BENCH_DIR)/$(1)/ && \
+patch -p1 -s -d $(SPARES_BENCH_DIR)/$(1) < $(SPARES_DIR)/faults/$(1).patch && \
+! diff -rq $(SPARES_SRC)/rtl $(SPARES_BENCH_DIR)/$(1)/rtl > /dev/null
+endef
+
+# $(call spares_bench_list,NAME,RTL_FOLDER,LIST): the run's sources
+define spares_bench_list
+printf '%s\n' model/fakeram_256x128.v model/icg_cells.v $(addprefix $(2)/,$(RTL_FILES)) \
+  $(SPARES_BENCH_FILES) $(SPARES_BENCH_RUN_$(1)) +period_ns=1.000 > $(3)
+endef
+
+# $(call spares_bench_run,NAME): succeeds when the run passes on the base's
+# RTL and fails on its check with the fault
+define spares_bench_run
+$(call spares_bench_list,$(1),$(SPARES_SRC),$(SPARES_BENCH_DIR)/$(1)/clean.f) && \
+$(call SIM_RUN,$(SPARES_BENCH_DIR)/$(1)/clean.f,conilon_dbt_tb) > $(SPARES_BENCH_DIR)/$(1)/clean.log 2>&1 && \
+tail -n 1 $(SPARES_BENCH_DIR)/$(1)/clean.log | grep -q '^BENCH PASS' && \
+$(call spares_bench_list,$(1),$(SPARES_BENCH_DIR)/$(1),$(SPARES_BENCH_DIR)/$(1)/bench.f) && \
+{ $(call expect_fail,$(call SIM_RUN,$(SPARES_BENCH_DIR)/$(1)/bench.f,conilon_dbt_tb) > $(SPARES_BENCH_DIR)/$(1)/bench.log 2>&1); } && \
+grep -qE '^.*CHECK FAILED at [0-9]+: $(SPARES_BENCH_LINE_$(1))$$' $(SPARES_BENCH_DIR)/$(1)/bench.log
+endef
+
+.PHONY: spares_bench_cases
+
+spares_bench_cases: $(SPARES_OUT)/design.json
+	@mkdir -p $(SPARES_BENCH_DIR)
+	@status=0; $(foreach case,$(SPARES_BENCH_CASES), \
+	  start=$$(date +%s%N); \
+	  if ! ( $(call spares_bench_copy,$(case)) ); then result="FAIL, the fault left the RTL unchanged or did not apply"; status=1; \
+	  elif ( $(call spares_bench_run,$(case)) ); then result="PASS, the run passed on the base and its check failed"; \
+	  else result="FAIL, see $(SPARES_BENCH_DIR)/$(case)/clean.log and bench.log"; status=1; fi; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  echo "spares_bench_cases $(case) ($(SPARES_BENCH_RUN_$(case))): $$result, $$((tenths / 10)).$$((tenths % 10)) s";) \
+	exit $$status

@@ -163,7 +163,7 @@ rebuild_releases:
 	+$(MAKE) final OUT=$(OUT) THREADS=$(THREADS)
 	+$(MAKE) eco1_src eco1 eco1_views OUT=$(OUT) THREADS=$(THREADS)
 	+$(MAKE) g1000_final OUT=$(OUT) THREADS=$(THREADS)
-	+$(MAKE) spares_views OUT=$(OUT) THREADS=$(THREADS)
+	+$(MAKE) spares_views OUT=$(OUT) THREADS=$(THREADS) SPARES_OUT=$(SPARES_1_4_OUT) SPARES_MEND=
 	@mkdir -p $(dir $(REBUILD_REPORT))
 	@for pair in $(REBUILD_PAIRS); do \
 	  IFS=: read -r release file expected <<< "$$pair"; \
