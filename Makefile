@@ -137,8 +137,12 @@ FINAL_VIEWS := $(FINAL).def $(FINAL).v $(FINAL).pg.v $(FINAL).lef $(FINAL).gds $
 FINAL_LIBS  := $(addprefix $(FINAL)_,slow.lib fast.lib typ.lib)
 FINAL_SDC   := $(addprefix $(FINAL)_,func.sdc shift.sdc)
 
+# A base serves the 850 MHz bin too, whose mode constraints are written from
+# release 1.1's sources under names of their own
+FINAL_SDC_850 := $(if $(FLOW_SPARES),$(addprefix $(FINAL)_,func_850.sdc shift_850.sdc))
+
 final: $(FINAL).odb
-views: $(FINAL).odb $(FINAL_LIBS) $(FINAL_SDC)
+views: $(FINAL).odb $(FINAL_LIBS) $(FINAL_SDC) $(FINAL_SDC_850)
 
 $(OUT)/stamps/final.sha256: $(OUT)/10_eco.odb flow/final.tcl scripts/merge_gds.py scripts/cut_abstract_obs.py $(LAYOUT_INPUTS) FORCE
 	$(hash_inputs)
@@ -155,6 +159,10 @@ $(FINAL)_%.lib: $(FINAL).odb $(FINAL)_%.spef
 
 $(FINAL_SDC): $(FINAL)_%.sdc: $(FINAL).odb $(FINAL_SPEF)
 	VIEW_MODE=$* IN_DB=$(FINAL).odb $(call LAYOUT_RUN,flow/final.tcl) 2>&1 | tee $(OUT)/logs/11_final_$*.log
+
+$(FINAL)_%_850.sdc: $(FINAL).odb $(FINAL_SPEF) constraints/%.sdc
+	VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ IN_DB=$(FINAL).odb $(call LAYOUT_RUN,flow/final.tcl) 2>&1 \
+	  | tee $(OUT)/logs/11_final_$*_850.log
 
 # ----------------------------------------------------------------------------
 # Read-back of the hand-off views
@@ -203,6 +211,27 @@ check_views: scripts/read_views.tcl scripts/read_gds.py $(FINAL).lef $(FINAL).v 
 	echo "check_views: $$(grep -c ': PASS$$' $(VIEWS_REPORT).tmp) of $(words $(VIEW_CASES)) cases passed" \
 	  >> $(VIEWS_REPORT).tmp; \
 	mv $(VIEWS_REPORT).tmp $(VIEWS_REPORT); cat $(VIEWS_REPORT); exit $$status
+
+# The 850 MHz bin's mode constraints are read back as the grade's are, and
+# each must keep the core clock period of its source. The grade's view of
+# func in place of the bin's must fail the period check.
+# $(call view_period,VIEW,SOURCE)
+define view_period
+want=$$(sed -nE 's/^create_clock -name clk +-period ([0-9.]+) .*/\1/p' $(2)); \
+got=$$(sed -nE 's/^create_clock -name clk +-period ([0-9.]+) .*/\1/p' $(1)); \
+echo "view period $(notdir $(1)): clk $${got:-missing} ps, $(2) $${want:-missing} ps"; \
+awk -v want="$$want" -v got="$$got" 'BEGIN { exit !(want != "" && got != "" && want + 0 == got + 0) }'
+endef
+
+.PHONY: check_views_850
+
+check_views_850: $(FINAL_SDC_850)
+	+$(MAKE) check_views OUT=$(OUT) THREADS=$(THREADS) -o $(FINAL).odb FUNC_SDC=$(FINAL)_func_850.sdc \
+	  SHIFT_SDC=$(FINAL)_shift_850.sdc VIEWS_REPORT=$(OUT)/reports/check_views_850.txt \
+	  VIEW_CASES="$(foreach mode,func shift,$(addprefix netlist/$(mode)/,slow fast typ))"
+	$(call view_period,$(FINAL)_func_850.sdc,constraints/func.sdc)
+	$(call view_period,$(FINAL)_shift_850.sdc,constraints/shift.sdc)
+	$(call expect_fail,$(call view_period,$(FINAL)_func.sdc,constraints/func.sdc))
 
 # Each read-back must fail on a copy of its view with one fault, made here:
 # the DEF without one logic instance, the netlist with supplies with one SRAM

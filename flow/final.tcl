@@ -48,10 +48,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # corners, so that every port budget refers to the register nearest the mean
 # clock arrival at each corner. The timer then writes the mode back out with
 # those reference pins resolved, which frees it from the helper that the
-# source constraints call.
+# source constraints call. VIEW_SDC and VIEW_OUT name other source
+# constraints of the mode, such as another bin's, and the view they give.
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   set stem [file rootname $::env(IN_DB)]
+  set source_sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : [set sdc_$mode]}]
+  set view_sdc   [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "${stem}_$mode.sdc"}]
   define_corners slow fast typ
   foreach corner {slow fast typ} {
     foreach lib [set ${corner}_libs] {
@@ -62,14 +65,14 @@ if {[info exists ::env(VIEW_MODE)]} {
   foreach corner {slow fast typ} {
     read_spef -corner $corner ${stem}_$corner.spef
   }
-  read_sdc [set sdc_$mode]
-  write_sdc ${stem}_$mode.sdc
+  read_sdc $source_sdc
+  write_sdc $view_sdc
 
   # write_sdc names the slow library in every set_driving_cell, and writes the
   # SRAM's derates once for each corner's copy of its library. The library
   # name is dropped, so that each corner takes its own view of the cell as in
   # the source constraints, and so are the repeated derates.
-  set stream [open ${stem}_$mode.sdc]
+  set stream [open $view_sdc]
   set lines  [split [read -nonewline $stream] \n]
   close $stream
   set kept {}
@@ -80,7 +83,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     }
     lappend kept $line
   }
-  set stream [open ${stem}_$mode.sdc w]
+  set stream [open $view_sdc w]
   puts $stream [join $kept \n]
   close $stream
   exit

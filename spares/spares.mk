@@ -166,7 +166,7 @@ spares_compare_views: spares_views
 # The release flow's checks on the base, as for the grade
 spares_flow_checks: spares_views
 	+DESIGN_JSON=$(SPARES_OUT)/design.json $(SPARES_MAKE) -k layout_checks check_cases scan_shift xcheck equiv \
-	  check_views check_views_cases check_abstract check_abstract_cases XCHECK_FILES="$(SPARES_RTL_FILES)" \
+	  check_views check_views_cases check_views_850 check_abstract check_abstract_cases XCHECK_FILES="$(SPARES_RTL_FILES)" \
 	  XCHECK_NETLIST=$(SPARES_OUT)/11_final.v EQUIV_DB=$(SPARES_OUT)/10_eco.odb
 
 # Worst setup paths at SS and hold at FF on the spare flops' scan links, with
