@@ -50,32 +50,32 @@ conilon_dbt_g1000,wire_length_um,730898
 conilon_dbt_spares,bench_drain_cycles,2053
 conilon_dbt_spares,bench_intake_writes_per_cycle,4
 conilon_dbt_spares,bench_release_latency_cycles,6
-conilon_dbt_spares,cell_area_um2,8044.4
+conilon_dbt_spares,cell_area_um2,7891.77
 conilon_dbt_spares,core_area_um2,37294.5
 conilon_dbt_spares,die_area_um2,39366
 conilon_dbt_spares,excepted_endpoints,456
 conilon_dbt_spares,exceptions,10
-conilon_dbt_spares,hold_slack_ns,0.008813
+conilon_dbt_spares,hold_slack_ns,0.010176
 conilon_dbt_spares,max_delays_ns,1
 conilon_dbt_spares,period_ns,1
-conilon_dbt_spares,power_mw,64.9125
-conilon_dbt_spares,setup_slack_ns,0.030396
-conilon_dbt_spares,synth_cells,40066
+conilon_dbt_spares,power_mw,64.8368
+conilon_dbt_spares,setup_slack_ns,0.074922
+conilon_dbt_spares,synth_cells,40110
 conilon_dbt_spares,timed_endpoints,47374
-conilon_dbt_spares,wire_length_um,726679
+conilon_dbt_spares,wire_length_um,717071
 conilon_dbt_spares_850,bench_drain_cycles,2053
 conilon_dbt_spares_850,bench_intake_writes_per_cycle,4
 conilon_dbt_spares_850,bench_release_latency_cycles,6
-conilon_dbt_spares_850,cell_area_um2,8044.4
+conilon_dbt_spares_850,cell_area_um2,7891.77
 conilon_dbt_spares_850,core_area_um2,37294.5
 conilon_dbt_spares_850,die_area_um2,39366
 conilon_dbt_spares_850,excepted_endpoints,456
 conilon_dbt_spares_850,exceptions,10
-conilon_dbt_spares_850,hold_slack_ns,0.008813
+conilon_dbt_spares_850,hold_slack_ns,0.010176
 conilon_dbt_spares_850,max_delays_ns,1.176
 conilon_dbt_spares_850,period_ns,1.176
-conilon_dbt_spares_850,power_mw,54.9234
-conilon_dbt_spares_850,setup_slack_ns,0.118396
-conilon_dbt_spares_850,synth_cells,40066
+conilon_dbt_spares_850,power_mw,54.8501
+conilon_dbt_spares_850,setup_slack_ns,0.168893
+conilon_dbt_spares_850,synth_cells,40110
 conilon_dbt_spares_850,timed_endpoints,47374
-conilon_dbt_spares_850,wire_length_um,726679
+conilon_dbt_spares_850,wire_length_um,717071

@@ -18,6 +18,12 @@ RELEASE_1_4_GDS_SHA256 := 63727b10728b6cb21d60b302a82b1fd6c26759686f59992a4cf2ff
 REBUILD_PAIRS          += "release 1.4 DEF:$(SPARES_1_4_OUT)/11_final.def:$(RELEASE_1_4_DEF_SHA256)" \
                           "release 1.4 GDS:$(SPARES_1_4_OUT)/11_final.gds:$(RELEASE_1_4_GDS_SHA256)"
 
+# Release 1.5's, the mended base of run R25
+RELEASE_1_5_DEF_SHA256 := 729f4ec3370a25c4ef719d0a8cc520dacd91c7dbf4571b273b81e61897533545
+RELEASE_1_5_GDS_SHA256 := d54fd8d5077b30373ef93208475e0c40ce85a00104148edb2e064868d670fdbc
+REBUILD_PAIRS          += "release 1.5 DEF:$(SPARES_OUT)/11_final.def:$(RELEASE_1_5_DEF_SHA256)" \
+                          "release 1.5 GDS:$(SPARES_OUT)/11_final.gds:$(RELEASE_1_5_GDS_SHA256)"
+
 # ----------------------------------------------------------------------------
 # Instance gate
 # ----------------------------------------------------------------------------

@@ -150,7 +150,7 @@ g1000_flow_checks: g1000_views
 
 # Each release's routed DEF is rebuilt and must equal that of its run byte
 # for byte: R11 (release 1.1), R13 (release 1.2) and R19 (release 1.3).
-# Release 1.4 adds its DEF and GDS (spares/spares.mk).
+# Releases 1.4 and 1.5 add their DEF and GDS (spares/spares.mk).
 RELEASE_1_1_DEF_SHA256 := ded1956d077efcc8695b23855a51b9e6646eefac0fb240e7c029af4bab898f64
 RELEASE_1_2_DEF_SHA256 := 7889c16f929d1af5521b711dcd3a6cc4a7b2a895b4f0c2e49363d591d2b490c5
 RELEASE_1_3_DEF_SHA256 := e946531a5ee6e8c93f54c617cdb656ebb7379b58767006b93d77985d79006172
@@ -164,6 +164,7 @@ rebuild_releases:
 	+$(MAKE) eco1_src eco1 eco1_views OUT=$(OUT) THREADS=$(THREADS)
 	+$(MAKE) g1000_final OUT=$(OUT) THREADS=$(THREADS)
 	+$(MAKE) spares_views OUT=$(OUT) THREADS=$(THREADS) SPARES_OUT=$(SPARES_1_4_OUT) SPARES_MEND=
+	+$(MAKE) spares_views OUT=$(OUT) THREADS=$(THREADS)
 	@mkdir -p $(dir $(REBUILD_REPORT))
 	@for pair in $(REBUILD_PAIRS); do \
 	  IFS=: read -r release file expected <<< "$$pair"; \
