@@ -30,7 +30,11 @@ behaves exactly as release 1.1 at every port and in every cycle. In release
 was signed off from commit 4340ae8 (run R16), and release 1.1 from commit
 6483713 (run R12). The 1 GHz grade (release 1.3) has release 1.2's
 function with a faster core clock (section 11). It was signed off from
-commit 871b9e9 (run R20).
+commit 871b9e9 (run R20). The tape-out base (release 1.5, section 12) has
+release 1.3's function with two faults mended, which releases 1.1 to 1.4
+carry: an acknowledgment in the cycle of the only writeback's acceptance
+(section 6) and the through-bus data at the start of a core reset
+(section 7).
 
 2 Ports
 =======
@@ -479,15 +483,21 @@ A crossing is bounded by a maximum delay and has no hold check.
 12 Tape-out base
 ================
 
-The tape-out base (release 1.4) is release 1.3's function laid out again
-with spare cells. Its ports, registers and every outcome at the ports are
-those of release 1.3, cycle for cycle. One die serves both bins. At 850 MHz
+The tape-out base (release 1.5) is release 1.3's function laid out again
+with spare cells. Its ports and registers are those of release 1.3, and so
+is every outcome at the ports, cycle for cycle, except in two cases where
+release 1.3 does not meet this specification. An acknowledgment in the cycle that accepts the only
+outstanding writeback is counted, so the release ends (section 6), and the
+through bus holds its data at the start of a core reset (section 7). In
+releases 1.1 to 1.4 the first hangs the release with underflow set, and the
+second shows the word sampled at the first edge of the reset. One die
+serves both bins. At 850 MHz
 the clocks of the design specification, section 2, and the budgets of the
 integration notes, section 6.2, apply, and at 1 GHz those of section 11.
 
 The spare flops are scan flops on the chains and change only the chains'
 lengths. Each island's two flops follow each other, and a new pattern set
-is needed for the base. The lengths are given below (run R21, chain file
+is needed for the base. The lengths are given below (run R25, chain file
 ``build/conilon_dbt_spares/6_scan_chains.tsv``).
 
 =========== ============ ============= ===================

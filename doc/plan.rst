@@ -805,15 +805,21 @@ is set.
 The slice tapes out with the 1 GHz grade's layout, which also serves the
 850 MHz bin. Once the base layers are made, a change to the function or to
 timing can only be made in the metal and via masks, with cells that are
-already on the die. Release 1.4 is release 1.3's function laid out again
-with islands of spare cells in every region that holds standard cells. It
-is a new layout, not an ECO: placement, clock tree and routing are run
-again. The one routed database is signed off twice, at 1 GHz with the
-grade's limits and constraints and at 850 MHz with the block's own, so that
-one die serves both bins.
+already on the die. The base is release 1.3's function laid out again with
+islands of spare cells in every region that holds standard cells. It is a
+new layout, not an ECO: placement, clock tree and routing are run again.
+The one routed database is signed off twice, at 1 GHz with the grade's
+limits and constraints and at 850 MHz with the block's own, so that one die
+serves both bins.
 
-The RTL, bench, model and constraints are release 1.3's and are not
-changed. The outline (die 243.00 x 162.00 um, core 236.52 x 157.68 um), every
+Release 1.5 is the base with two faults of the RTL mended (section 11.8).
+Release 1.4 is the same layout method on release 1.3's RTL, without the
+mend. It stays as it was signed off and is rebuilt in a folder of its own,
+so that its routed database stays the start of any metal-only change to it.
+
+The bench and model are release 1.3's with the base's own patches, and the
+constraints are release 1.3's at 1 GHz and release 1.1's at 850 MHz,
+unchanged. The outline (die 243.00 x 162.00 um, core 236.52 x 157.68 um), every
 pin of release 1.1's pin table, the SRAM row, the channels, the west column,
 the east control logic and the through-bus strips stay as in release 1.1.
 Every target of the grade and of release 1.1 holds at its own clock, and
@@ -874,9 +880,9 @@ west column      24.73 x 86.13   1 x 3   26.7 um        ``w00``-``w02``
 
 This gives 27 islands, 463 instances and 58 spare flops (54 on ``clk``).
 Each island is placed on the free sites of its region's rows nearest its
-grid point, as one block. In run R21 every island stood within 0.1 um of
-its grid point, and the farthest functional cell lay 33.7 um from a spare
-of its least common function (NOR2).
+grid point, as one block. In run R25 the farthest functional cell lay
+33.7 um from a spare of its least common function (NOR2), and the farthest
+ring register 31.3 um from a ``ring_clk`` spare flop.
 
 11.3 Connection
 ---------------
@@ -906,30 +912,29 @@ placement and the clock tree stage report the count by class, with the
 spares as a class of their own, and project the final count with release
 1.3's growth from that stage to its final layout (run R19: 4,633 from
 placement, 1,852 from the tree). A projection above 55,200 stops the build
-before the next stage. The counts of run R21 are given below.
+before the next stage. The counts of run R25 are given below.
 
 ==================================== ========= ========== ===========
 Class                                Placement Clock tree Final
 ==================================== ========= ========== ===========
-Logic                                20,364    20,307     20,307
+Logic                                20,216    20,050     20,050
 Flops                                10,714    10,714     10,714
-Timing repair cells                  4,241     5,331      5,516
-Inverters at flop outputs            5,968     5,968      5,966
-Hold buffers                         0         1,376      3,544
-Other inverters                      2,567     2,545      2,548
+Timing repair cells                  4,031     4,736      4,886
+Inverters at flop outputs            6,034     6,038      6,037
+Hold buffers                         0         1,025      2,325
+Other inverters                      2,562     2,505      2,499
 Port buffers                         2,463     2,463      2,463
 Tap cells                            1,465     1,465      1,465
-Clock tree buffers and gates         346       1,149      1,149
+Clock tree buffers and gates         346       1,118      1,118
 Spare cells                          463       463        463
 SRAMs                                8         8          8
-Total placed                         48,599    51,789     54,143
-Projected final count                53,232    53,641
+Total placed                         48,302    50,585     52,028
+Projected final count                52,935    52,437
 ==================================== ========= ========== ===========
 
-Of the hold buffers, 26 lie on scan links into or out of a spare flop. The
-final count lies 1,057 below the ceiling. The projection from the tree
-fell 502 short, because hold repair after routing added more than in
-release 1.3.
+Of the hold buffers, 28 lie on scan links into or out of a spare flop. The
+final count lies 3,172 below the ceiling, and both projections lay above
+the final count.
 
 11.5 Capacity for a metal-only change
 -------------------------------------
@@ -939,29 +944,29 @@ it changes. Every proposed change is judged against the table below before
 it is accepted, and a change larger than the capacity near the logic that it
 changes needs a base-layer change. The table gives, for each unit, the
 spares of each kind within 40 um of any of its placed cells in the final
-layout (run R21, ``make spares_check``).
+layout (run R25, ``make spares_check``).
 
 ============= ===== ===== ===== ===== ==== ===== ===== ===== ==== ==== =====
 Unit          Cells Flops NAND2 NOR2  Inv  AOI22 OAI22 XNOR2 Buf  Hold Ring
 ============= ===== ===== ===== ===== ==== ===== ===== ===== ==== ==== =====
-u_bitmap      4,288 28    56    28    28   14    14    14    14   14   0
-g_bank[*]     2,384 45    91    44    44   22    23    23    22   22   2
-u_queue       1,327 18    39    18    18   10    10    10    10   10   3
-g_notice[*]   1,144 44    88    44    46   23    22    22    22   23   4
-u_xbar_north  595   24    48    24    24   12    12    12    12   12   0
-u_xbar_south  595   43    84    42    42   22    21    21    21   21   4
+u_bitmap      4,288 29    60    28    28   14    15    15    15   14   0
+g_bank[*]     2,384 48    96    48    48   24    24    24    24   24   2
+u_queue       1,327 18    36    18    18   9     9     9     9    9    4
+g_notice[*]   1,144 40    79    42    42   21    20    20    20   21   2
+u_xbar_north  595   20    40    20    20   10    10    10    10   10   0
+u_xbar_south  595   34    68    34    34   17    17    17    17   17   4
 u_status_cdc  199   6     12    6     6    3     3     3     3    3    4
-u_scanner     157   24    48    24    24   12    12    12    12   12   4
-u_select      145   10    20    10    10   5     5     5     5    5    0
+u_scanner     157   16    32    16    16   8     8     8     8    8    4
+u_select      145   14    28    14    14   7     7     7     7    7    0
 u_ring        86    6     12    6     6    3     3     3     3    3    4
-u_regs        74    6     12    6     6    3     3     3     3    3    4
+u_regs        74    10    20    10    10   5     5     5     5    5    4
 u_control_cdc 35    6     12    6     6    3     3     3     3    3    4
 u_ack         29    14    28    14    14   7     7     7     7    7    4
 ============= ===== ===== ===== ===== ==== ===== ===== ===== ==== ==== =====
 
 ECO 1 (section 9) added 228 gates, most of them a 128-bit zero test of the
-mask select's output. Within 40 um of the mask select stand 65 spare gates
-and 10 spare flops, so that change could not be made in metal on this base
+mask select's output. Within 40 um of the mask select stand 91 spare gates
+and 14 spare flops, so that change could not be made in metal on this base
 and would need a base-layer change (the review's finding S5).
 
 11.6 Checks
@@ -988,7 +993,7 @@ spares_check_cases`` shows it failing on a final layout without island
 within 3 um of its grid point, inside its region's rows, as one fixed
 block, and fails on the layout without ``s00`` too.
 
-The routed netlist is proved equal to release 1.3's RTL, the scan shift
+The routed netlist is proved equal to the base's RTL, the scan shift
 simulation runs through all 16 chains with the spare flops on them, and
 the four-state check runs on the RTL and the final netlist.
 ``scripts/spare_timing.tcl`` reports the worst setup paths at SS and the
@@ -1001,7 +1006,8 @@ constraints (``make spares_timing``).
 The base is built once, in ``build/conilon_dbt_spares`` with the grade's
 constraints and release 1.1's pin table, and its routed database is signed
 off by two configurations. Neither has a ``[frozen]`` table, and each
-carries the grade's nine faults, built against the base.
+carries the grade's nine faults and the base's two (section 11.8), built
+against the base.
 
 =============================== ============================================ ============================
 Configuration                   Limits                                       Constraints
@@ -1021,10 +1027,12 @@ Target                   Runs
 ``spares_place``         flow with the spare stage up to placement, with the count gate
 ``spares_cts``           clock tree, with the count gate
 ``spares_views``         final layout and views
-``spares_checks``        release flow's checks, instance ceiling, abstract and Liberty
-                         against release 1.1, spare check and its cases, spare timing
+``spares_checks``        release flow's checks with the read-back of the 850 MHz mode
+                         views, instance ceiling, abstract and Liberty against release
+                         1.1, spare check and its cases, spare timing, bench cases
+``spares_bench_cases``   the mend's tests on the RTL with each half of the mend taken back
 ``spares_picture``       picture of the routed base with the islands marked
-``rebuild_releases``     releases 1.1 to 1.3 rebuilt and compared with their runs
+``rebuild_releases``     releases 1.1 to 1.4 rebuilt and compared with their runs
 ``signoff``              sign-off of the base at both clocks
 ``signoff_release_1_3``  sign-off of release 1.3
 ======================== ==================================================================
@@ -1032,5 +1040,66 @@ Target                   Runs
 A metal-only change on this base may alter wires and vias on M1 to M7 only.
 The same cells stay in the same places, fill and taps included, and spares
 are connected where they stand. Its sign-off will hold the base layers with
-``[frozen]`` against this database, whose routed DEF and GDS the release
-run records by their sha256 (the review's finding S2).
+``[frozen]`` against the routed database of the release that it changes,
+whose DEF and GDS the rebuild check holds by their sha256 (the review's
+finding S2).
+
+11.8 Mended faults
+------------------
+
+Release 1.5 mends the two faults below in the base's RTL
+(``spares/rtl.patch``, on a copy of the grade's RTL). Releases 1.1 to 1.4
+carry both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Unit
+     - Fault
+     - Mend
+   * - ``dbt_ack_counter``
+     - Both port events are registered, and the acknowledgment was judged
+       against the count before the acceptance registered with it. An
+       acknowledgment in the cycle that accepts the only outstanding
+       writeback was taken as an underflow, and the count stayed at 1, so
+       the release never ended (interface specification, section 6)
+     - The acceptance of the same cycle is counted first. The acknowledgment
+       counts where the count is not zero or an acceptance was registered
+       with it, and is an underflow only where neither holds. The issue
+       limit's total falls with it
+   * - ``dbt_xbar_stage``
+     - The data slices loaded with ``in_valid`` alone while the valid was
+       reset, so at the start of a core reset the north stage showed a word
+       that never passed with its valid (interface specification, section 7)
+     - The data slices load with ``in_valid`` and not reset, so both stages
+       hold their last word through a reset
+
+The base's bench and model patches (``spares/bench.patch``,
+``spares/model.patch``) go on copies of ECO 1's patched bench and model.
+The bench gains a memory side that acknowledges each writeback in the cycle
+that accepts it, and a check, in every run, that ``xbar_out_data`` holds the
+last word that passed with its valid while ``xbar_out_valid`` is low. The
+model no longer treats an acknowledgment in the only writeback's acceptance
+cycle as a fault of the bench. The sign-off allows twelve runs, so the new
+tests run inside two runs of section 3 of the testbench's notes, and each
+can also run alone.
+
+=============== =========== ==================================================================
+Test            Run         Cases
+=============== =========== ==================================================================
+``ack_single``  directed    one line written back from idle, accepted and acknowledged at one
+                            edge after ``wb_ready`` held it 1 to 4 edges, at limits 0, 1 and 2,
+                            then status, done and a limit probe
+``xbar_hold``   directed    core resets at offsets around a stream of through-bus words, with
+                            words on every edge and on about half of them
+``ack_traffic`` random      random traffic with 50 to 100% of the writebacks acknowledged at
+                            acceptance, over limits 0, 1, 2 and 4
+=============== =========== ==================================================================
+
+``make spares_bench_cases`` takes back each half of the mend in a copy of
+the base's RTL (``spares/faults/``) and requires its test to pass on the
+base and fail with its own check line on the copy. Both sign-off
+configurations plant the same two faults. The change is a new layout of
+the base with its flow, not a metal-only change, so every check of the base
+applies as before.
