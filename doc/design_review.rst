@@ -251,8 +251,8 @@ finding, its fix and the run or check that covers it.
    * - S2
      - The tape-out base had no rebuild hash, so a later edit to the spare stage could move an island, and a metal-only change would be checked against a base that differs from the masks
      - serious
-     - The release run records the sha256 of release 1.4's routed DEF and GDS, and the rebuild check of the releases covers release 1.4 from then on (plan 11.7)
-     - ``make rebuild_releases``, which rebuilt releases 1.1, 1.2 and 1.3 byte for byte in R21's working tree, and in R23 and R24 also found release 1.4's DEF (5b2eca72) and GDS (63727b10) identical
+     - Each release of the base has the sha256 of its routed DEF and GDS in the rebuild check of the releases, release 1.4 from its release run and release 1.5 from R25 (plan 11.7)
+     - ``make rebuild_releases``, which rebuilt releases 1.1, 1.2 and 1.3 byte for byte in R21's working tree, in R23 and R24 also found release 1.4's DEF (5b2eca72) and GDS (63727b10) identical, and in R26 release 1.4's in its own folder and release 1.5's DEF (729f4ec3) and GDS (d54fd8d5)
    * - S3
      - 55,200 less 53,698 leaves 1,502, the spares take about 460, and a change of pin positions alone moved release 1.3's final count by 1,698 (R17 to R18). Each island also adds up to two scan links between gated and ungated branches
      - serious

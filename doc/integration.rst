@@ -575,17 +575,20 @@ FF     -71.9 ps (``xbar_out_data[196]``)        +107.3 ps (``notice7_byte_enable
 The largest change of a pin's capacitance is -5.1 fF, at
 ``xbar_out_data[206]``.
 
-11 Tape-out base (release 1.4)
+11 Tape-out base (release 1.5)
 ==============================
 
-The tape-out base is the grade's function laid out again with 27 islands
-of spare cells (specification, section 11). One routed database serves the
-1 GHz bin and the 850 MHz bin. Its figures come from the sign-off of run
-R22 at both clocks (commit e854a09, figures recorded in 6fc9f7d), whose
-DEF R21, R23 and R24 share byte for byte. It was signed off with the
-release bars at both clocks from commit 8edd2a9 (run R24). Its views come
-from ``build/conilon_dbt_spares/11_final.odb``, are written by ``make
+The tape-out base is the grade's function, with two faults of the RTL
+mended, laid out again with 27 islands of spare cells (specification,
+sections 11 and 11.8). One routed database serves the 1 GHz bin and the
+850 MHz bin. Its figures come from run R25 (recorded from the working tree
+of commit 859bc5c) and its sign-off from run R26 (commit 8a6f31e), whose
+routed DEF equals R25's. Its views come from
+``build/conilon_dbt_spares/11_final.odb``, are written by ``make
 spares_views`` and are read back by ``make spares_checks`` as in section 2.
+Release 1.4, the same layout method without the mend, carries both faults.
+Its database is rebuilt in ``build/conilon_dbt_spares_1_4`` and is not a
+hand-off.
 
 11.1 For chip integration
 -------------------------
@@ -599,30 +602,43 @@ shapes, and its Liberty views with the same pins and 4,932 arcs at every
 corner.
 
 At 850 MHz the block takes the budgets of section 6.2 and at 1 GHz those of
-section 10.2. The mode views (``11_final_func.sdc``, ``11_final_shift.sdc``)
-carry the grade's constraints. A top of the 850 MHz bin reads the same
-netlist, parasitics and Liberty views with release 1.1's constraints
-(``constraints/``), as the sign-off at 850 MHz does.
+section 10.2. Each bin has its own mode views, written from the base's
+final database in a session a mode as in section 2, so each stands alone
+with every port budget's reference register resolved. The table lists
+them. ``make check_views_850`` reads the 850 MHz views back with the
+netlist and each corner's parasitics, as ``check_views`` reads the 1 GHz
+ones, and checks that each keeps its source's ``clk`` period.
+
+============================ ======== ========= ======================== ===============================
+File                         Bin      Mode      Written from             Checked by
+============================ ======== ========= ======================== ===============================
+``11_final_func.sdc``        1 GHz    ``func``  ``constraints/g1000/``   ``check_views``
+``11_final_shift.sdc``       1 GHz    ``shift`` ``constraints/g1000/``   ``check_views``
+``11_final_func_850.sdc``    850 MHz  ``func``  ``constraints/``         ``check_views_850``
+``11_final_shift_850.sdc``   850 MHz  ``shift`` ``constraints/``         ``check_views_850``
+============================ ======== ========= ======================== ===============================
+
+A top of either bin reads the same netlist, parasitics and Liberty views
+with its bin's mode views.
 
 The clock insertion delay of the base is given below (``check_clock`` on
-R21's views, whose DEF R22 rebuilt). It does not depend on the clock's
-period. Skew is among the 2,501 port registers of ``clk`` and the 88 of
-``ring_clk``.
+R25's views). It does not depend on the clock's period. Skew is among the
+2,506 port registers of ``clk`` and the 88 of ``ring_clk``.
 
 ========== ========== ================== ============== ==============
 Corner     Clock      Insertion (ps)     Skew (ps)      Slew (ps)
 ========== ========== ================== ============== ==============
-SS         clk        380.8              12.1           71.3
-FF         clk        214.8              8.4            59.0
-TT         clk        275.1              9.3            61.1
-SS         ring_clk   112.7              1.9            34.9
-FF         ring_clk   60.0               1.4            17.5
-TT         ring_clk   78.9               1.5            22.9
+SS         clk        323.0              15.1           71.2
+FF         clk        180.7              8.6            49.8
+TT         clk        232.3              10.5           55.6
+SS         ring_clk   114.4              1.9            35.3
+FF         ring_clk   61.5               1.7            19.6
+TT         ring_clk   80.6               1.7            24.6
 ========== ========== ================== ============== ==============
 
-The insertion delay of ``clk`` at SS is 37.3 ps longer than the grade's.
-Sign-off reads a port-register skew of 11.1 ps at SS and a slew of 33.0 ps
-at the registers' clock pins at TT in both configurations.
+The insertion delay of ``clk`` at SS is 20.5 ps shorter than the grade's.
+Sign-off reads a port-register skew of 13.8 ps at SS and a slew of 33.5 ps
+at the registers' clock pins at TT in both configurations (R26).
 
 The input hold figures, printed by ``scripts/hold_table.py`` from the
 base's Liberty views as in section 6.4, are given below.
@@ -630,39 +646,42 @@ base's Liberty views as in section 6.4, are given below.
 ================================== ======== ======= ======= ======= ==============================
 Inputs                             Clock    SS (ps) TT (ps) FF (ps) Worst at SS
 ================================== ======== ======= ======= ======= ==============================
-ring_in_*, ring_rst_n, scan_in[15] ring_clk 67.4    54.9    43.8    ``ring_in_data[2]``
-notice<b>_*                        clk      283.4   212.8   172.6   ``notice0_byte_enable[107]``
-wb_ready, ack_valid                clk      291.7   217.3   171.7   ``wb_ready``
-release_req, rst_n                 clk      274.8   207.5   166.8   ``release_req``
-xbar_in_*                          clk      274.9   211.0   171.4   ``xbar_in_data[555]``
-scan_in[0] to scan_in[14]          clk      270.0   205.5   164.8   ``scan_in[9]``
+ring_in_*, ring_rst_n, scan_in[15] ring_clk 78.0    60.5    48.7    ``ring_in_data[0]``
+notice<b>_*                        clk      239.8   183.5   149.8   ``notice3_byte_enable[29]``
+wb_ready, ack_valid                clk      246.0   179.6   139.1   ``wb_ready``
+release_req, rst_n                 clk      247.6   182.5   145.0   ``rst_n``
+xbar_in_*                          clk      233.0   178.0   147.8   ``xbar_in_data[383]``
+scan_in[0] to scan_in[14]          clk      225.6   173.4   140.8   ``scan_in[13]``
 scan_en                            none     none    none    none    no hold arc
 ================================== ======== ======= ======= ======= ==============================
 
 The least amount by which an insertion delay above exceeds the figure of
-its clock and corner is 42.2 ps for ``clk`` (FF) and 16.2 ps for
+its clock and corner is 30.9 ps for ``clk`` (FF) and 12.8 ps for
 ``ring_clk`` (FF). The rule of section 6.4 applies with these differences.
 
 11.2 Margins and power
 ----------------------
 
-The worst slacks at sign-off in ``func`` are given below. The worst setup
-path at both clocks runs from ``wb_ready`` to ``u_queue.space``. Every path
-into or out of an SRAM is an estimate, as in section 6.3.
+The worst slacks at sign-off in ``func`` are given below (run R25). The
+worst setup path at 1 GHz runs from ``u_bitmap.summary[2]`` to
+``u_scanner.look_bits[26]``, with ``wb_ready`` to ``u_queue.empty`` next
+at +80.9 ps, and at 850 MHz from ``wb_ready`` to ``u_queue.empty``. Every
+path into or out of an SRAM is an estimate, as in section 6.3.
 
 =================== ============== ============== ================ =================
 Clock               Setup at SS    Hold at FF     Hold at SS       Workload power
 =================== ============== ============== ================ =================
-1 GHz               +30.4 ps       +8.8 ps        +17.4 ps         64.91 mW
-850 MHz             +118.4 ps      +8.8 ps        +17.4 ps         54.92 mW
+1 GHz               +74.9 ps       +10.2 ps       +28.0 ps         64.84 mW
+850 MHz             +168.9 ps      +10.2 ps       +28.0 ps         54.85 mW
 =================== ============== ============== ================ =================
 
 The power is that of the workload run at TT with ``skip_empty`` at 0, with
 the SRAMs counted at 3.6 mW at 1 GHz and 3 mW at 850 MHz. With
-``skip_empty`` at 1 it is 64.97 mW and 54.83 mW. The spares draw 0.068 mW
-at 1 GHz, the clock power of their flops, and their leakage is below
-0.1 uW (``runs/r22_spares_record.rst``). The static drop is 0.46% at 1 GHz
-and 0.39% at 850 MHz.
+``skip_empty`` at 1 it is 64.89 mW and 54.76 mW. The static drop is 0.42%
+at 1 GHz and 0.36% at 850 MHz (R26).
+The spares draw 0.067 mW at 1 GHz and 0.057 mW at 850 MHz, the clock power
+of their flops, and their leakage is below 0.1 uW
+(``runs/r25_mended_base.rst``).
 
 11.3 Metal-only changes
 -----------------------
@@ -686,6 +705,7 @@ in metal. The chains keep their order, so the pattern set of the base
 still shifts.
 
 The sign-off of such a change holds the base layers with ``[frozen]``
-against the base's routed DEF, whose sha256 (5b2eca72...) and that of its
-GDS (63727b10...) the rebuild check of the releases compares (``make
-rebuild_releases``).
+against the routed DEF of the release that it changes. The rebuild check
+of the releases (``make rebuild_releases``) compares release 1.5's DEF
+(sha256 729f4ec3...) and GDS (d54fd8d5...), and release 1.4's (5b2eca72...,
+63727b10...).

@@ -53,6 +53,8 @@ R24   release 1.4      8edd2a9     +30.4    0       +8.8  --       0     19,280 
 R24   850 MHz, release 8edd2a9     +118.4   0       +8.8  --       0     19,280    ``r24_spares_release.rst``
 R25   mended, record   859bc5c     +74.9    0       +10.2 0        0     19,170    ``r25_mended_base.rst``
 R25   850 MHz, record  859bc5c     +168.9   0       +10.2 0        0     19,170    ``r25_mended_base.rst``
+R26   release 1.5      8a6f31e     +74.9    0       +10.2 --       0     19,170    ``r26_mended_release.rst``
+R26   850 MHz, release 8a6f31e     +168.9   0       +10.2 --       0     19,170    ``r26_mended_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -98,3 +100,5 @@ From R25 on, the runs are of release 1.5, the tape-out base with the RTL
 mend. R25 was built in the working tree, whose flow files and RTL equal
 those of commit 859bc5c, and its slacks are those of its recording sign-off
 (``--only slack,placement,routing,size,power``).
+R26 signed release 1.5 off with the release bars at both clocks. Its
+slacks are those of its own figures lines, equal to R25's.

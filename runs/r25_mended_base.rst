@@ -90,6 +90,30 @@ the same tree passed: 16 of 16 bench items, 100% of 383 lines and of 174
 branches, and 28 of 30 mutants caught (20 of 20 in control logic), with
 survivors 29 and 31 (``tb/README.rst``, section 8).
 
+Power
+=====
+
+The power of the workload run at TT is given below in mW, split by
+``scripts/instance_breakdown.py`` from each run's ``power/instances.tsv``.
+The figures at ``skip_empty`` 0 are those of the record. Those at 1 come
+from ``signoff run ... --only power -D workload="test=workload
++skip_empty"`` at 3 threads, once for each configuration, on the same
+views.
+
+========================= ========= ========= =========== ===========
+Part                      1 GHz, 0  1 GHz, 1  850 MHz, 0  850 MHz, 1
+========================= ========= ========= =========== ===========
+SRAM estimate             28.80     28.80     24.00       24.00
+SRAMs, Liberty            22.86     22.87     19.59       19.58
+Cells, dynamic            13.10     13.14     11.18       11.10
+Cells, leakage            0.082     0.082     0.082       0.082
+Total                     64.84     64.89     54.85       54.76
+Spares, all               0.067     0.067     0.057       0.057
+========================= ========= ========= =========== ===========
+
+Release 1.4 drew 64.91 and 64.97 mW at 1 GHz and 54.92 and 54.83 mW at
+850 MHz (R22). The spares' share is their flops' clock power.
+
 Not checked
 ===========
 

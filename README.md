@@ -8,34 +8,59 @@ implemented flat, as one level, on ASAP7 with the metal stack cut to M1 to
 M7, at 850 MHz, with eight 256x128 SRAMs in a row along its north edge.
 The 1 GHz grade (release 1.3) is the same function closed again with the
 core clock at 1 GHz, in the same outline and with the same pins. The
-tape-out base (release 1.4) is the grade laid out again with 27 islands of
-spare cells for later metal-only changes, and its one routed database
-passes sign-off at 1 GHz and at 850 MHz.
+tape-out base (release 1.5) is the grade with two RTL faults mended, laid
+out again with 27 islands of spare cells for later metal-only changes, and
+its one routed database serves the 1 GHz and the 850 MHz bins.
 
 ![Routed layout of the tape-out base with its spare islands marked](doc/figures/routed_spares.png)
 
-The picture shows the routed tape-out base (run R21, rebuilt byte for byte
-in R22, R23 and R24): the SRAM row in mirrored pairs along the north edge with
-the mask-bank logic in the four channels, the logic below it, the supply
-grid from M3 to the M7 supply stripes, and the clock tree. Signal wiring is
-hidden, and each yellow X marks an island of 17 spare cells. It was drawn
-by `make spares_picture` (`scripts/layout_picture.tcl`) from the base's
-final DEF. The grade's picture (R18) is `doc/figures/routed_g1000.png`,
-release 1.2's (R13) `doc/figures/routed_eco1.png` and release 1.1's (R11)
+The picture shows the routed tape-out base of release 1.5 (run R25,
+rebuilt byte for byte in R26): the SRAM row in mirrored pairs along the
+north edge with the mask-bank logic in the four channels, the logic below
+it, the supply grid from M3 to the M7 supply stripes, and the clock tree.
+Signal wiring is hidden, and each yellow X marks an island of 17 spare
+cells. It was drawn by `make spares_picture` (`scripts/layout_picture.tcl`)
+from the base's final DEF. Release 1.4's picture (R21) is
+`doc/figures/routed_spares_1_4.png`, the grade's (R18)
+`doc/figures/routed_g1000.png`, release 1.2's (R13)
+`doc/figures/routed_eco1.png` and release 1.1's (R11)
 `doc/figures/routed.png`.
 
 ## Status
 
-Release 1.4 (tape-out base): the block is signed off at 1 GHz and at
-850 MHz from one routed database. `make signoff SIGNOFF_ARGS=--release`
-from a clean clone of commit 8edd2a9, with the locked limits beside it
-(run R24), ended in SIGNOFF PASS for `signoff/conilon_dbt_spares.toml`
+Release 1.5 (tape-out base, mended): the block is signed off at 1 GHz and
+at 850 MHz from one routed database. `make signoff SIGNOFF_ARGS=--release`
+from a clean clone of commit 8a6f31e, with the locked limits beside it
+(run R26), ended in SIGNOFF PASS for `signoff/conilon_dbt_spares.toml`
 (grade limits, 1 GHz) and for `signoff/conilon_dbt_spares_850.toml` (block
 limits, 850 MHz) with the release bars: 30 checks passed in each, among
-them `lock`, `sdc`, `goals`, `faults` (9 of 9 caught) and `record` (the
-figures that run R22 recorded), with nothing pending, and every project
-check of the target passed, including the rebuild of release 1.4's DEF and
-GDS. See the section below.
+them `lock`, `sdc`, `goals`, `faults` (11 of 11 caught, the base's two
+among them) and `record` (the figures that run R25 recorded), with nothing
+pending, and every project check of the target passed, including the
+rebuild of releases 1.1 to 1.5. Commits after 8a6f31e change documents
+only. See the section below.
+
+Releases 1.1 to 1.4 carry two faults of the RTL, which release 1.5 mends
+(specification, section 11.8). An acknowledgment in the cycle that accepts
+the only outstanding writeback is taken as an underflow and the count stays
+at 1, so that release never ends: a memory side that acknowledges in the
+acceptance cycle hangs its first release. At the start of a core reset,
+`xbar_out_data` shows a word that never passed with its valid while
+`xbar_out_valid` is low. Their sign-offs stand as they were run, and their
+benches did not test either case.
+
+Release 1.4 (tape-out base before the mend): the block was signed off at
+1 GHz and at 850 MHz from one routed database. `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 8edd2a9, with the
+locked limits beside it (run R24), ended in SIGNOFF PASS for
+`signoff/conilon_dbt_spares.toml` (grade limits, 1 GHz) and for
+`signoff/conilon_dbt_spares_850.toml` (block limits, 850 MHz) with the
+release bars, 30 checks passed in each, and every project check of the
+target passed. Its DEF and GDS are rebuilt byte for byte in
+`build/conilon_dbt_spares_1_4` by `make rebuild_releases`. The same
+configurations now sign off release 1.5, and their recorded figures are
+R25's, so release 1.4's sign-off is repeated only from a clone of
+8edd2a9.
 
 Release 1.3 (1 GHz grade): the block is signed off at 1 GHz. `make signoff
 SIGNOFF_ARGS=--release` (release 1.3's sign-off at that commit, now `make
@@ -117,91 +142,96 @@ bars. All three are proved equivalent to the RTL (`make mutant_proofs`,
 so no test at the ports can catch them. The hold margin at the fast corner
 is small (+8.6 ps in release 1.1, +8.9 ps in release 1.2).
 
-## Release 1.4 (tape-out base)
+## Release 1.5 (tape-out base)
 
 The slice tapes out with the 1 GHz grade's layout, which also serves the
 850 MHz bin, and after tape-out a change can only be made in the metal and
-via masks. Release 1.4 is release 1.3's function laid out again with 27
-islands of 17 spare cells (two scan flops, NAND2, NOR2, inverters, AOI22,
-OAI22, XNOR2, a strong buffer, a hold delay cell and two tie cells; two more
-`ring_clk` flops in the two islands by the ring node), 463 instances in
-all, on a grid derived from the rows so that every standard cell has a
-spare of each function within 40 um (specification, section 11). The RTL,
-bench, model, constraints, outline and pins are release 1.3's. The spare
-stage (`flow/spares.tcl`) follows global placement, and the rest of the
-flow is run again. The one routed database is signed off twice:
+via masks. The tape-out base is release 1.3's function laid out again with
+27 islands of 17 spare cells (two scan flops, NAND2, NOR2, inverters,
+AOI22, OAI22, XNOR2, a strong buffer, a hold delay cell and two tie cells;
+two more `ring_clk` flops in the two islands by the ring node), 463
+instances in all, on a grid derived from the rows so that every standard
+cell has a spare of each function within 40 um (specification, section
+11). The outline, pins and constraints are release 1.3's. The spare stage
+(`flow/spares.tcl`) follows global placement, and the rest of the flow is
+run again. The one routed database is signed off twice:
 `signoff/conilon_dbt_spares.toml` with the grade's limits and constraints
 at 1 GHz, and `signoff/conilon_dbt_spares_850.toml` with the block's own
 limits and release 1.1's constraints at 850 MHz.
 
-Release 1.4 is signed off with the release bars at both clocks. R24,
-`make signoff SIGNOFF_ARGS=--release` on 8 threads from a clean clone of
-commit 8edd2a9 with the locked limits beside it, ended in
-`SIGNOFF PASS conilon_dbt_spares: 30 passed` and `SIGNOFF PASS
-conilon_dbt_spares_850: 30 passed` (frozen, antenna, rebuilt and levels not
-applicable), and exited 0 after 176 minutes with every project check of
-the target passed (`runs/r24_spares_release.rst`). Commits after 6fc9f7d,
-which holds R22's recorded figures, change documents only. The first
-release run, R23 from commit 6fc9f7d, had passed 23 checks in each
-configuration when a stop ended it (`runs/r23_spares_release.rst`).
+Release 1.5 mends two faults of release 1.3's RTL (section 11.8 of the
+specification), as `spares/rtl.patch` on a copy of the grade's RTL. The
+acknowledgment counter counts the acceptance of the same cycle before it
+judges the acknowledgment, and the through-bus data load only with a valid
+that the stage keeps. The base's bench and model patches (`spares/`) add a
+memory side that acknowledges in the acceptance cycle, a check in every run
+that the through-bus data hold while their valid is low, and directed and
+random tests of both faults inside the runs `directed` and `random`, since
+the sign-off allows twelve runs (`tb/README.rst`, section 8). `make
+spares_bench_cases`, a CI step, shows each test failing on the RTL with its
+half of the mend taken back, and both sign-off configurations plant the
+same two faults. The mend changes the function, so it is a new layout of
+the base with its flow (run R25), not a metal-only change. Release 1.4's
+database stays as it was signed off and is rebuilt in a folder of its own.
 
-R22 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-e854a09) ended in SIGNOFF PASS for both configurations with 29 checks
-passed each, and commit 6fc9f7d holds their recorded figures. Every project
-check of the target passed on the same build: the instance ceiling, the
-abstract and Liberty against release 1.1's, the layer, threshold, grid,
-clock and floorplan checks (the floorplan check holds the islands), scan
-shift through 16 chains with the spare flops on them, the four-state check,
-the equivalence of the routed netlist with the grade's RTL, the read-back
-of every view, the abstract trial, the spare check with its two fault
-cases, the mutant and RTL proofs, and the rebuild of releases 1.1 to 1.3
-byte for byte. The base's own routed DEF (sha256 5b2eca72) and GDS
-(63727b10) are in the rebuild check from commit a71fd67 on (`make
-rebuild_releases`), and R23 and R24 found both identical.
+The base's views now hold the mode constraints of both bins, each standing
+alone: `11_final_func.sdc` and `11_final_shift.sdc` from the grade's
+constraints, and `11_final_func_850.sdc` and `11_final_shift_850.sdc` from
+release 1.1's. `make check_views_850` reads the latter back as
+`check_views` reads the former (`doc/integration.rst`, section 11.1).
 
-After R24, the spare check also ranks the islands by the mean distance
-from the ring's 204 registers to their centres and fails when a ring flop
-stands by an island other than the two nearest, which the spare stage
-chose. `make spares_check spares_check_cases` with the new check, run on
-R24's build, passed on the base (s15 at 14.1 um and s07 at 38.5 um hold
-the ring flops; the third, s14, lies at 43.6 um) and failed, as its case
-requires, on a copy with s07's ring flops moved onto island w02's flops.
-The release itself ran the check of commit 8edd2a9 without the ranking.
+R26, `make signoff SIGNOFF_ARGS=--release` on 8 threads from a clean clone
+of commit 8a6f31e with the locked limits beside it, ended in `SIGNOFF PASS
+conilon_dbt_spares: 30 passed` and `SIGNOFF PASS conilon_dbt_spares_850: 30
+passed` (frozen, antenna, rebuilt and levels not applicable), and exited 0
+after 70 minutes with every project check of the target passed: the
+instance ceiling, the abstract and Liberty against release 1.1's, the
+layer, threshold, grid, clock and floorplan checks, scan shift through 16
+chains, the four-state check, the equivalence of the routed netlist with
+the base's RTL, the read-back of every view with both bins' mode views,
+the abstract trial, the spare check and its cases, the bench cases, the
+mutant and RTL proofs, and the rebuild of releases 1.1 to 1.4 and of R25's
+DEF (sha256 729f4ec3) and GDS (d54fd8d5) byte for byte
+(`runs/r26_mended_release.rst`). The recorded figures come from R25
+(`signoff run --record --only slack,placement,routing,size,power` on the
+build of commit 859bc5c's files), whose DEF R26 rebuilt.
 
-The base's figures are given below beside release 1.3's (R19, R20). They
-come from R22 unless the row names another source. The spare figures come
-from `make spares_check` on R21's layout, whose DEF R22 rebuilt.
+The base's figures are given below beside release 1.4's (R22). They come
+from R25 unless the row names another source.
 
-| Target | Limit | Release 1.3 (R19), 1 GHz | Base (R22), 1 GHz | Base (R22), 850 MHz | Source |
+| Target | Limit | Release 1.4 (R22), 1 GHz | Release 1.5 (R25), 1 GHz | Release 1.5 (R25), 850 MHz | Source |
 |---|---|---|---|---|---|
-| Setup at SS, func / shift | slack >= 0 | +101.2 / +787 ps | +30.4 / +776 ps | +118.4 / +952 ps | sign-off slack |
-| Hold at FF / SS, both modes | slack >= 0 | +9.8 / +22.4 ps | +8.8 / +17.4 ps | +8.8 / +17.4 ps | sign-off slack |
-| Port-register clock skew | 30 ps | 11.3 ps | 11.1 ps | 11.1 ps | sign-off clocks |
-| Clock-pin slew at TT | 60 ps | 33.7 ps | 33.0 ps | 33.0 ps | sign-off clocks |
-| Static IR drop per rail | at most 3% (SRAM at 3.6 / 3 mW) | 0.46% | 0.46% | 0.39% | sign-off ir |
-| Power in the workload run, `skip_empty` 0 / 1 | no limit | 64.83 / 64.89 mW | 64.91 / 64.97 mW | 54.92 / 54.83 mW | sign-off power (1: `--only power`) |
-| Spares' power | no limit | none | 0.068 mW (their flops' clock), leakage below 0.1 uW | 0.058 mW | `instance_breakdown.py` |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off routing and drc |
+| Setup at SS, func / shift | slack >= 0 | +30.4 / +776 ps | +74.9 / +763 ps | +168.9 / +939 ps | sign-off slack |
+| Hold at FF / SS, both modes | slack >= 0 | +8.8 / +17.4 ps | +10.2 / +28.0 ps | +10.2 / +28.0 ps | sign-off slack |
+| Port-register clock skew | 30 ps | 11.1 ps | 13.8 ps (R26) | 13.8 ps (R26) | sign-off clocks |
+| Clock-pin slew at TT | 60 ps | 33.0 ps | 33.5 ps (R26) | 33.5 ps (R26) | sign-off clocks |
+| Static IR drop per rail | at most 3% (SRAM at 3.6 / 3 mW) | 0.46% | 0.42% (R26) | 0.36% (R26) | sign-off ir |
+| Power in the workload run, `skip_empty` 0 / 1 | no limit | 64.91 / 64.97 mW | 64.84 / 64.89 mW | 54.85 / 54.76 mW | sign-off power (1: `--only power`) |
+| Spares' power | no limit | 0.068 mW | 0.067 mW (their flops' clock), leakage below 0.1 uW | 0.057 mW | `instance_breakdown.py` |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 (R26) | the same layout | sign-off routing and drc |
 | Die area and pins | release 1.1's | equal | equal in size and every pin shape | the same layout | sign-off goals, `compare_views.py` |
-| Placed instances without fill | 55,200 | 53,698 | 54,143 (463 spares) | the same layout | `instance_breakdown.py` |
-| SLVT share of instances | at most 25% | 9.3% | 8.1% (9.7% LVT) | the same layout | `check_vt_share` |
+| Placed instances without fill | 55,200 | 54,143 | 52,028 (463 spares) | the same layout | `instance_breakdown.py` |
+| SLVT share of instances | at most 25% | 8.1% | 7.1% (8.6% LVT) | the same layout | `check_vt_share` |
 | Shapes and vias above M7 | none | none | none | the same layout | `check_layers` |
 | Grid share of M6 / M7 tracks | at most 30% | 15.5% / 13.1% | 15.5% / 13.1% | the same layout | `check_grid_share` |
-| Spare of each function near every cell | 40 um | none | 33.7 um (NOR2), ring flop 27.9 um | the same layout | spare check |
-| Scan chains and shift | 16 chains, every flop | 16, all shift | 16, all shift, 58 spare flops on them | the same layout | scan shift simulation |
+| Spare of each function near every cell | 40 um | 33.7 um (NOR2), ring flop 27.9 um | 33.7 um (NOR2), ring flop 31.3 um | the same layout | spare check |
+| Scan chains and shift | 16 chains, every flop | 16, all shift, 58 spare flops on them | 16, all shift, 58 spare flops on them (R26) | the same layout | scan shift simulation |
 | Drain, latency, intake | 2,060 cycles, 8 cycles, 4.0 | 2,053, 6, 4.0 | 2,053, 6, 4.0 | 2,053, 6, 4.0 | testbench workload |
-| Race check | one cycle | one cycle | one cycle | one cycle | specification 3.5, testbench |
-| Faults | caught | 9 of 9 | 9 of 9 | 9 of 9 | sign-off faults |
+| Faults | caught | 9 of 9 | 11 of 11 (R26) | 11 of 11 (R26) | sign-off faults |
 
-The grade's worst setup path, from `wb_ready` to `u_queue.space`, lost
-70.8 ps against release 1.3 because placement and repair ran again around
-the fixed islands, and still meets with +30.4 ps. The spares cost 463
-instances, of the 1,502 that release 1.3 left below the ceiling, and 26
-hold buffers on their scan links. The capacity of the base for a
-metal-only change, the spares of each kind within 40 um of each unit, is
-tabled in the specification, section 11.5: ECO 1's 228 gates would not fit
-near the mask select. The run records are `runs/r21_spares_first_build.rst`,
-`runs/r22_spares_record.rst` and `runs/r23_spares_release.rst`.
+The worst setup path at 1 GHz runs from `u_bitmap.summary[2]` to
+`u_scanner.look_bits[26]`, and `wb_ready` to `u_queue.empty` follows at
++80.9 ps. Placement and repair ran again around the same islands, and hold
+repair added 1,219 fewer buffers than in release 1.4, so the base places
+2,115 fewer instances. The capacity of the base for a metal-only change,
+the spares of each kind within 40 um of each unit, is tabled in the
+specification, section 11.5. The spare check also ranks the islands by the
+mean distance from the ring's 204 registers and fails when a ring flop
+stands by an island other than the two nearest: s15 (18.3 um) and s07
+(33.9 um) hold them, and s14 follows at 47.9 um. The run records of the
+base are `runs/r25_mended_base.rst` and `runs/r26_mended_release.rst`, and
+those of release 1.4 `runs/r21_spares_first_build.rst` to
+`runs/r24_spares_release.rst`.
 
 ## Targets and results
 
@@ -328,8 +358,9 @@ byte for byte) is given below beside release 1.2's.
 - `eco/eco1/README.rst`: ECO 1's patches, stages and size
 - `grade/g1000/`: the 1 GHz grade's RTL patch, its make include, watch
   list and fault (specification, section 10)
-- `spares/spares.mk`: the tape-out base's build, count gate and checks
-  (specification, section 11)
+- `spares/`: the tape-out base's build, count gate and checks
+  (`spares.mk`), its RTL mend, bench and model patches and faults
+  (specification, sections 11 and 11.8)
 - `tb/README.rst`: the testbench, its runs, mutants and ECO 1's runs
 - `runs/`: run table and run records
 - `model/murphi/README.rst`: the Murphi models (`make model`, outside CI)
@@ -361,13 +392,14 @@ signed off.
     make g1000_checks      # the project's checks on the grade, its abstract and Liberty against release 1.1's
     make g1000_rtl_proof   # the grade's RTL proved equal to release 1.2's (g1000_rtl_proof_case: on a fault)
     make g1000_picture     # picture of the grade's routed block
-    make spares_src        # the tape-out base's design files at 1 GHz and 850 MHz
+    make spares_src        # the tape-out base's mended RTL, bench and model, design files at 1 GHz and 850 MHz
     make spares_place      # the base to placement, with the spare stage and the count gate
-    make spares_views      # the base's routed layout and hand-off views
+    make spares_views      # the base's routed layout and hand-off views, with both bins' mode SDC
     make spares_checks     # the project's checks on the base, the spare check and its cases, spare timing
+    make spares_bench_cases  # the mend's tests on the RTL with each half of the mend taken back
     make spares_picture    # picture of the base with its spare islands marked
-    make rebuild_releases  # releases 1.1 to 1.4 rebuilt, routed DEFs (and 1.4's GDS) compared
-    make signoff           # release 1.4, the tape-out base: its views and checks, and
+    make rebuild_releases  # releases 1.1 to 1.5 rebuilt, routed DEFs (and 1.4's and 1.5's GDS) compared
+    make signoff           # release 1.5, the tape-out base: its views and checks, and
                            # signoff run signoff/conilon_dbt_spares.toml and
                            # signoff/conilon_dbt_spares_850.toml side by side
                            # (SIGNOFF_ARGS=--record or --release passes options)
@@ -387,9 +419,20 @@ to copies under the build folder. The checkout's `rtl/`, `tb/` and
 is a patch in `grade/g1000/` on a copy of ECO 1's patched RTL, and its bench
 and model are ECO 1's. The grade runs release 1.1's flow scripts with
 `FLOW_GRADE=g1000`, which selects its constraints (`constraints/g1000/`) and
-copies release 1.1's pins into its floorplan. The tape-out base runs the
-grade's flow with `FLOW_SPARES=1`, which adds the spare stage after global
-placement, in `build/conilon_dbt_spares` (`spares/spares.mk`).
+copies release 1.1's pins into its floorplan. The tape-out base's RTL is
+the grade's patched copy with the mend of `spares/rtl.patch`, and its
+bench and model are ECO 1's with the patches of `spares/`, all under
+`build/conilon_dbt_spares/src`. It runs the grade's flow with
+`FLOW_SPARES=1`, which adds the spare stage after global placement, in
+`build/conilon_dbt_spares` (`spares/spares.mk`). Release 1.4 is the same
+build without the mend (`SPARES_MEND=` empty) in
+`build/conilon_dbt_spares_1_4`, which `make rebuild_releases` runs.
+
+ECO 1's layout stages (`eco/eco1/`, `flow/eco1_*.tcl`) serve release 1.2
+alone, since the base takes ECO 1's function from its RTL patch. They stay
+in the tree, outside the base's build and CI, and run in `make
+signoff_release_1_2` and `make rebuild_releases`, which rebuilt release
+1.2's DEF byte for byte at commit 8a6f31e in run R26.
 
 ## Test
 
@@ -398,7 +441,7 @@ placement, in `build/conilon_dbt_spares` (`spares/spares.mk`).
 runs the checks of every landing and prints `N passed, M failed`:
 
 1. `signoff run --only lock,design,bench,coverage,mutants` of the tape-out
-   base (the grade's patched RTL), which runs beside steps 2 to 7;
+   base (its mended RTL and patched bench), which runs beside steps 2 to 8;
 2. the base's flow through the spare stage, scan stitch and detailed
    placement, with its count gate, and a layout check that fails on an
    unconstrained endpoint, a constraint that matches nothing, an illegal
@@ -411,20 +454,18 @@ runs the checks of every landing and prints `N passed, M failed`:
    layers, and the spare islands on their grid in their regions' rows);
 6. `make g1000_rtl_proof`: the grade's RTL against release 1.2's;
 7. `make eco1_bench_cases`: four RTL faults, each of which one check of
-   ECO 1's patched bench must fail on (`tb/README.rst`, section 6.3).
+   ECO 1's patched bench must fail on (`tb/README.rst`, section 6.3);
+8. `make spares_bench_cases`: the base's two faults, the halves of its
+   mend taken back, on each of which its test must pass without the fault
+   and fail with its own check line (`tb/README.rst`, section 8.2).
 
 Release 1.1's and ECO 1's former steps (release 1.1's RTL sign-off, layout,
 equivalence, early sign-off and floorplan check, and ECO 1's `lock`,
 `design` and `bench`) run in `make ci_releases`, outside CI, and in their
 own `make signoff_release_1_1` and `make signoff_release_1_2`.
-A run of `.ci/run` on a clean clone of commit 59e8856, with an empty HOME,
-passed 7 of 7 steps in 16 minutes 40 seconds, beside release 1.4's
-release run (R23), which kept four to eight cores busy. Step 1, the base's
-bench, coverage and mutants, took 998 s of that, and steps 2 to 7 ran
-beside it in 573 s. On an otherwise idle machine, a run of `.ci/run` on a
-clean clone of commit 338ba10 (documents changed since 59e8856), with an
-empty HOME, passed 7 of 7 steps in 978 s (16 minutes 18 seconds). Step 1
-took 976 s, and steps 2 to 7 ran beside it (layout 90 s, early sign-off
-287 s), so step 1 sets the run's time. Before the split, on
-commit 298fa60, CI took 23 minutes on an idle machine. Later commits change
-documents, run records and the spare check, which CI does not run.
+A run of `.ci/run` on a clean clone of commit 8a6f31e, with an empty HOME,
+passed 8 of 8 steps in 844 s (14 minutes 4 seconds), beside release 1.5's
+release run (R26), which held the load near or above the machine's 15
+cores. Step 1, the base's bench, coverage and mutants, took 842 s of that,
+and steps 2 to 8 ran beside it (layout 59 s, early sign-off 142 s, the
+base's bench cases 3 s), so step 1 sets the run's time.
