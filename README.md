@@ -468,4 +468,6 @@ passed 8 of 8 steps in 844 s (14 minutes 4 seconds), beside release 1.5's
 release run (R26), which held the load near or above the machine's 15
 cores. Step 1, the base's bench, coverage and mutants, took 842 s of that,
 and steps 2 to 8 ran beside it (layout 59 s, early sign-off 142 s, the
-base's bench cases 3 s), so step 1 sets the run's time.
+base's bench cases 3 s), so step 1 sets the run's time.On an otherwise idle machine, a run of `.ci/run` on a clean clone of
+commit e3ef897 (documents changed since 8a6f31e), with an empty HOME,
+passed 8 of 8 steps in 769 s (12 minutes 49 seconds), step 1 taking 767 s.
