@@ -1030,7 +1030,8 @@ Target                   Runs
 ``spares_checks``        release flow's checks with the read-back of the 850 MHz mode
                          views, instance ceiling, abstract and Liberty against release
                          1.1, spare check and its cases, spare timing, bench cases
-``spares_bench_cases``   the mend's tests on the RTL with each half of the mend taken back
+``spares_bench_cases``   the base's tests on the RTL with each half of the mend taken back,
+                         and ``waiting_take`` on the scanner fault of section 11.8
 ``spares_picture``       picture of the routed base with the islands marked
 ``rebuild_releases``     releases 1.1 to 1.4 rebuilt and compared with their runs
 ``signoff``              sign-off of the base at both clocks
@@ -1097,9 +1098,18 @@ Test            Run         Cases
                             acceptance, over limits 0, 1, 2 and 4
 =============== =========== ==================================================================
 
+The run ``directed`` also holds ``waiting_take``, which tests no part of
+the mend: two notices to the line at which the scan waits, the first
+keeping its bank's port busy and the second taking the line (interface
+specification, section 5.4), with the next dirty line in another bank. It
+catches the fault ``issue_after_notice_take``, in which the scanner no
+longer holds its issue at the edge after such a notice, and which every
+earlier run passed (testbench notes, section 8.3).
+
 ``make spares_bench_cases`` takes back each half of the mend in a copy of
-the base's RTL (``spares/faults/``) and requires its test to pass on the
-base and fail with its own check line on the copy. Both sign-off
-configurations plant the same two faults. The change is a new layout of
+the base's RTL (``spares/faults/``), and plants ``issue_after_notice_take``
+in a third copy. It requires each test to pass on the base and fail with
+its own check line on its copy. Both sign-off configurations plant the same
+three faults. The change is a new layout of
 the base with its flow, not a metal-only change, so every check of the base
 applies as before.

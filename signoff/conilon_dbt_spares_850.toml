@@ -177,3 +177,10 @@ fails = "bench"
 name  = "xbar_load_in_reset"
 build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < spares/faults/xbar_load_in_reset.patch"
 fails = "bench"
+
+# A notice that takes the line at which the scan waits, followed at once by
+# an issue from another bank
+[[fault]]
+name  = "issue_after_notice_take"
+build = "make spares_src && patch -p1 -s -d build/conilon_dbt_spares/src < spares/faults/issue_after_notice_take.patch"
+fails = "bench"

@@ -229,19 +229,21 @@ spares_check_cases: spares_views
 # Bench checks on the unmended RTL
 # ----------------------------------------------------------------------------
 
-# Each fault of spares/faults/ takes back one half of the mend in its own
-# copy of the base's RTL, and the test that holds its check runs on that
-# copy. The run must fail with the check's own failure line, and pass on the
-# base's RTL.
+# Each fault of spares/faults/ is planted in its own copy of the base's RTL,
+# and the test that holds its check runs on that copy. The first two take
+# back one half of the mend each. The run must fail with the check's own
+# failure line, and pass on the base's RTL.
 SPARES_BENCH_DIR   := $(SPARES_OUT)/bench_cases
-SPARES_BENCH_CASES := ack_before_accept xbar_load_in_reset
+SPARES_BENCH_CASES := ack_before_accept xbar_load_in_reset issue_after_notice_take
 
-SPARES_BENCH_RUN_ack_before_accept  := +test=ack_accept +seed=21
-SPARES_BENCH_RUN_xbar_load_in_reset := +test=xbar_hold +seed=22
+SPARES_BENCH_RUN_ack_before_accept       := +test=ack_accept +seed=21
+SPARES_BENCH_RUN_xbar_load_in_reset      := +test=xbar_hold +seed=22
+SPARES_BENCH_RUN_issue_after_notice_take := +test=waiting_take +seed=23
 
 # Failure lines, after the model's "CHECK FAILED at TIME: "
-SPARES_BENCH_LINE_ack_before_accept  := limit 0, held 1 edges by wb_ready, acknowledged at that edge: status reads 0001001d, expected 00000000 under mask 0fff0013
-SPARES_BENCH_LINE_xbar_load_in_reset := xbar_out_data changed after edge [0-9]+ while xbar_out_valid is low: it shows the word sampled at edge [0-9]+, not the one sampled at edge [0-9]+ that passed last
+SPARES_BENCH_LINE_ack_before_accept       := limit 0, held 1 edges by wb_ready, acknowledged at that edge: status reads 0001001d, expected 00000000 under mask 0fff0013
+SPARES_BENCH_LINE_xbar_load_in_reset      := xbar_out_data changed after edge [0-9]+ while xbar_out_valid is low: it shows the word sampled at edge [0-9]+, not the one sampled at edge [0-9]+ that passed last
+SPARES_BENCH_LINE_issue_after_notice_take := writeback of bank 7 line 7 \(position 1799\) \(release from edge [0-9]+, visible after edge [0-9]+\) has mask [0-9a-f]{32}; it must hold 0{32} and may add only 0{32}; missing 0{32}, extra [0-9a-f]{32}
 
 # $(call spares_bench_copy,NAME): the base's RTL with the fault, which must
 # differ from it

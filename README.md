@@ -37,8 +37,10 @@ limits, 850 MHz) with the release bars: 30 checks passed in each, among
 them `lock`, `sdc`, `goals`, `faults` (11 of 11 caught, the base's two
 among them) and `record` (the figures that run R25 recorded), with nothing
 pending, and every project check of the target passed, including the
-rebuild of releases 1.1 to 1.5. Commits after 8a6f31e change documents
-only. See the section below.
+rebuild of releases 1.1 to 1.5. Since 8a6f31e the RTL, constraints and
+flow are unchanged, but the base's bench holds a new test, `waiting_take`,
+and both configurations a third fault of the base,
+`issue_after_notice_take`, which R26 did not run. See the section below.
 
 Releases 1.1 to 1.4 carry two faults of the RTL, which release 1.5 mends
 (specification, section 11.8). An acknowledgment in the cycle that accepts
@@ -169,8 +171,12 @@ that the through-bus data hold while their valid is low, and directed and
 random tests of both faults inside the runs `directed` and `random`, since
 the sign-off allows twelve runs (`tb/README.rst`, section 8). `make
 spares_bench_cases`, a CI step, shows each test failing on the RTL with its
-half of the mend taken back, and both sign-off configurations plant the
-same two faults. The mend changes the function, so it is a new layout of
+half of the mend taken back. The run `directed` also holds `waiting_take`,
+which catches a scanner fault (`issue_after_notice_take`) that every
+earlier run passed: with it, the scanner issues from another bank at the
+edge after a notice took the line at which the scan waits, and two reads
+meet in the mask select (`tb/README.rst`, section 8.3). The bench cases
+plant that fault too, and both sign-off configurations plant all three. The mend changes the function, so it is a new layout of
 the base with its flow (run R25), not a metal-only change. Release 1.4's
 database stays as it was signed off and is rebuilt in a folder of its own.
 
@@ -396,7 +402,7 @@ signed off.
     make spares_place      # the base to placement, with the spare stage and the count gate
     make spares_views      # the base's routed layout and hand-off views, with both bins' mode SDC
     make spares_checks     # the project's checks on the base, the spare check and its cases, spare timing
-    make spares_bench_cases  # the mend's tests on the RTL with each half of the mend taken back
+    make spares_bench_cases  # the base's tests on the RTL with each half of the mend taken back, and on a scanner fault
     make spares_picture    # picture of the base with its spare islands marked
     make rebuild_releases  # releases 1.1 to 1.5 rebuilt, routed DEFs (and 1.4's and 1.5's GDS) compared
     make signoff           # release 1.5, the tape-out base: its views and checks, and
@@ -455,9 +461,10 @@ runs the checks of every landing and prints `N passed, M failed`:
 6. `make g1000_rtl_proof`: the grade's RTL against release 1.2's;
 7. `make eco1_bench_cases`: four RTL faults, each of which one check of
    ECO 1's patched bench must fail on (`tb/README.rst`, section 6.3);
-8. `make spares_bench_cases`: the base's two faults, the halves of its
-   mend taken back, on each of which its test must pass without the fault
-   and fail with its own check line (`tb/README.rst`, section 8.2).
+8. `make spares_bench_cases`: the base's three faults (the halves of its
+   mend taken back, and the scanner fault `issue_after_notice_take`), on
+   each of which its test must pass without the fault and fail with its
+   own check line (`tb/README.rst`, section 8.2).
 
 Release 1.1's and ECO 1's former steps (release 1.1's RTL sign-off, layout,
 equivalence, early sign-off and floorplan check, and ECO 1's `lock`,
