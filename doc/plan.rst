@@ -1103,8 +1103,8 @@ the mend: two notices to the line at which the scan waits, the first
 keeping its bank's port busy and the second taking the line (interface
 specification, section 5.4), with the next dirty line in another bank. It
 catches the fault ``issue_after_notice_take``, in which the scanner no
-longer holds its issue at the edge after such a notice, and which every
-earlier run passed (testbench notes, section 8.3).
+longer holds its issue at the edge after such a notice, and which the
+runs of releases 1.1 and 1.2 pass (testbench notes, section 8.3).
 
 ``make spares_bench_cases`` takes back each half of the mend in a copy of
 the base's RTL (``spares/faults/``), and plants ``issue_after_notice_take``

@@ -172,8 +172,8 @@ random tests of both faults inside the runs `directed` and `random`, since
 the sign-off allows twelve runs (`tb/README.rst`, section 8). `make
 spares_bench_cases`, a CI step, shows each test failing on the RTL with its
 half of the mend taken back. The run `directed` also holds `waiting_take`,
-which catches a scanner fault (`issue_after_notice_take`) that every
-earlier run passed: with it, the scanner issues from another bank at the
+which catches a scanner fault (`issue_after_notice_take`) that the runs
+of releases 1.1 and 1.2 pass: with it, the scanner issues from another bank at the
 edge after a notice took the line at which the scan waits, and two reads
 meet in the mask select (`tb/README.rst`, section 8.3). The bench cases
 plant that fault too, and both sign-off configurations plant all three. The mend changes the function, so it is a new layout of
