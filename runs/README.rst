@@ -55,6 +55,8 @@ R25   mended, record   859bc5c     +74.9    0       +10.2 0        0     19,170 
 R25   850 MHz, record  859bc5c     +168.9   0       +10.2 0        0     19,170    ``r25_mended_base.rst``
 R26   release 1.5      8a6f31e     +74.9    0       +10.2 --       0     19,170    ``r26_mended_release.rst``
 R26   850 MHz, release 8a6f31e     +168.9   0       +10.2 --       0     19,170    ``r26_mended_release.rst``
+R27   release 1.5      13e1d34     +74.9    0       +10.2 --       0     19,170    ``r27_waiting_take_release.rst``
+R27   850 MHz, release 13e1d34     +168.9   0       +10.2 --       0     19,170    ``r27_waiting_take_release.rst``
 ===== ================ =========== ======== ======= ===== ======== ===== ========= ================================
 
 R09's attempts 1 and 3 were built from the working tree: attempt 1 is
@@ -102,3 +104,6 @@ those of commit 859bc5c, and its slacks are those of its recording sign-off
 (``--only slack,placement,routing,size,power``).
 R26 signed release 1.5 off with the release bars at both clocks. Its
 slacks are those of its own figures lines, equal to R25's.
+R27 signed release 1.5 off again with the base's bench test
+``waiting_take`` and a twelfth fault. Its slacks are those of its own
+figures lines, equal to R25's.

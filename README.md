@@ -15,7 +15,7 @@ its one routed database serves the 1 GHz and the 850 MHz bins.
 ![Routed layout of the tape-out base with its spare islands marked](doc/figures/routed_spares.png)
 
 The picture shows the routed tape-out base of release 1.5 (run R25,
-rebuilt byte for byte in R26): the SRAM row in mirrored pairs along the
+rebuilt byte for byte in R26 and R27): the SRAM row in mirrored pairs along the
 north edge with the mask-bank logic in the four channels, the logic below
 it, the supply grid from M3 to the M7 supply stripes, and the clock tree.
 Signal wiring is hidden, and each yellow X marks an island of 17 spare
@@ -30,17 +30,16 @@ from the base's final DEF. Release 1.4's picture (R21) is
 
 Release 1.5 (tape-out base, mended): the block is signed off at 1 GHz and
 at 850 MHz from one routed database. `make signoff SIGNOFF_ARGS=--release`
-from a clean clone of commit 8a6f31e, with the locked limits beside it
-(run R26), ended in SIGNOFF PASS for `signoff/conilon_dbt_spares.toml`
+from a clean clone of commit 13e1d34, with the locked limits beside it
+(run R27), ended in SIGNOFF PASS for `signoff/conilon_dbt_spares.toml`
 (grade limits, 1 GHz) and for `signoff/conilon_dbt_spares_850.toml` (block
 limits, 850 MHz) with the release bars: 30 checks passed in each, among
-them `lock`, `sdc`, `goals`, `faults` (11 of 11 caught, the base's two
-among them) and `record` (the figures that run R25 recorded), with nothing
-pending, and every project check of the target passed, including the
-rebuild of releases 1.1 to 1.5. Since 8a6f31e the RTL, constraints and
-flow are unchanged, but the base's bench holds a new test, `waiting_take`,
-and both configurations a third fault of the base,
-`issue_after_notice_take`, which R26 did not run. See the section below.
+them `lock`, `sdc`, `bench` (12 of 12 runs, `waiting_take` among the
+parts), `goals`, `faults` (12 of 12 caught, the base's three among them)
+and `record` (the figures that run R25 recorded), with nothing pending,
+and every project check of the target passed, including the rebuild of
+releases 1.1 to 1.5. Commits after 13e1d34 change documents only. See the
+section below.
 
 Releases 1.1 to 1.4 carry two faults of the RTL, which release 1.5 mends
 (specification, section 11.8). An acknowledgment in the cycle that accepts
@@ -202,6 +201,17 @@ DEF (sha256 729f4ec3) and GDS (d54fd8d5) byte for byte
 (`signoff run --record --only slack,placement,routing,size,power` on the
 build of commit 859bc5c's files), whose DEF R26 rebuilt.
 
+R27 repeated the release run from a clean clone of commit 13e1d34, which
+adds the bench part `waiting_take` and the fault `issue_after_notice_take`
+and leaves the RTL, constraints and flow as they were. It ended in the same
+two SIGNOFF PASS lines, with `bench` passing the twelve runs with the new
+part, `faults` catching 12 of 12 in each configuration (the new fault in
+the run `directed`), `mutants` 28 of 30 with survivors 27 and 29, and
+`record` 18 of 18. It exited 0 after 100 minutes, with a CI run beside it
+for the first 20, and every project check of the target passed, with the
+three bench cases and the rebuild of releases 1.1 to 1.5 byte for byte
+(`runs/r27_waiting_take_release.rst`). Its figures equal R26's.
+
 The base's figures are given below beside release 1.4's (R22). They come
 from R25 unless the row names another source.
 
@@ -223,7 +233,7 @@ from R25 unless the row names another source.
 | Spare of each function near every cell | 40 um | 33.7 um (NOR2), ring flop 27.9 um | 33.7 um (NOR2), ring flop 31.3 um | the same layout | spare check |
 | Scan chains and shift | 16 chains, every flop | 16, all shift, 58 spare flops on them | 16, all shift, 58 spare flops on them (R26) | the same layout | scan shift simulation |
 | Drain, latency, intake | 2,060 cycles, 8 cycles, 4.0 | 2,053, 6, 4.0 | 2,053, 6, 4.0 | 2,053, 6, 4.0 | testbench workload |
-| Faults | caught | 9 of 9 | 11 of 11 (R26) | 11 of 11 (R26) | sign-off faults |
+| Faults | caught | 9 of 9 | 12 of 12 (R27) | 12 of 12 (R27) | sign-off faults |
 
 The worst setup path at 1 GHz runs from `u_bitmap.summary[2]` to
 `u_scanner.look_bits[26]`, and `wb_ready` to `u_queue.empty` follows at
@@ -475,6 +485,10 @@ passed 8 of 8 steps in 844 s (14 minutes 4 seconds), beside release 1.5's
 release run (R26), which held the load near or above the machine's 15
 cores. Step 1, the base's bench, coverage and mutants, took 842 s of that,
 and steps 2 to 8 ran beside it (layout 59 s, early sign-off 142 s, the
-base's bench cases 3 s), so step 1 sets the run's time.On an otherwise idle machine, a run of `.ci/run` on a clean clone of
-commit e3ef897 (documents changed since 8a6f31e), with an empty HOME,
-passed 8 of 8 steps in 769 s (12 minutes 49 seconds), step 1 taking 767 s.
+base's bench cases 3 s), so step 1 sets the run's time. On an otherwise
+idle machine, a run of `.ci/run` on a clean clone of commit e3ef897
+(documents changed since 8a6f31e), with an empty HOME, passed 8 of 8 steps
+in 769 s (12 minutes 49 seconds), step 1 taking 767 s. A run on a clean
+clone of commit 13e1d34, with an empty HOME and R27 beside it, passed 8 of
+8 steps in 1,195 s (19 minutes 55 seconds), step 1 taking 1,193 s and
+step 8, with the third bench case, 6 s.
