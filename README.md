@@ -491,4 +491,9 @@ idle machine, a run of `.ci/run` on a clean clone of commit e3ef897
 in 769 s (12 minutes 49 seconds), step 1 taking 767 s. A run on a clean
 clone of commit 13e1d34, with an empty HOME and R27 beside it, passed 8 of
 8 steps in 1,195 s (19 minutes 55 seconds), step 1 taking 1,193 s and
-step 8, with the third bench case, 6 s.
+step 8, with the third bench case, 6 s. On an otherwise idle machine, a
+run on a clean clone of commit d48a34d (documents changed since 13e1d34),
+with an empty HOME, passed 8 of 8 steps in 1,137 s (18 minutes 57
+seconds): in step 1 (1,135 s) coverage and bench ended after 553 and 555
+s and mutants after 1,132 s. The run on e3ef897 was not repeated, so the
+cause of the longer step 1 was not traced.
